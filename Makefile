@@ -1,0 +1,21 @@
+# carnallite-srq build and check targets
+
+SHELL := /bin/bash
+BUILD := build
+THREADS ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all test signoff-early signoff-function clean
+
+all: test
+
+-include mk/*.mk
+
+# checks run on every landing
+test:
+	bash scripts/ci_checks.sh
+
+clean:
+	rm -rf $(BUILD)/*
