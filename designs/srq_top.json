@@ -22,7 +22,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/srq_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64"],
+  "macros": ["srq_pf", "fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/srq_top/setup.tcl", "sdc": ["constraints/srq_top/func.sdc"]},
   "goal": {"figure": null, "claimed": null},
