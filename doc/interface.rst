@@ -149,6 +149,10 @@ refused in operation. A doorbell for an SRQ number at or above
 ``SRQ_COUNT`` is accepted and ignored. Doorbells are taken while the
 partition sleeps, wakes or runs BIST.
 
+A doorbell accepted at edge ``n`` is seen by every grant made at edge
+``n + 2`` or later. Requests that lanes accept at the same edge, with no
+stall, reach the index file in the same cycle.
+
 A doorbell, up to four grants, a landing, a refill acceptance and a refill
 pick can meet on one SRQ in one cycle of the index file, and all of them
 take effect. The new PI applies after the grants of that cycle, so a grant
@@ -202,8 +206,9 @@ most one burst outstanding, and ``axi_arid`` is one of 32 tags, so at most
 Beats of different tags may interleave. The engine never holds
 ``axi_rready`` low while the partition runs. A beat's WQEs are in the
 store three cycles after the beat is accepted, and LI advances after that.
-After an error beat, the rest of that burst is discarded, FI returns to LI
-when the last beat arrives, and the SRQ stops.
+The WQEs of an error beat are not written. After an error beat, the rest
+of that burst is discarded, FI returns to LI when the last beat arrives, and
+the SRQ stops.
 
 Power manager
 -------------
@@ -296,7 +301,8 @@ Registers
 ---------
 
 Addresses are 12-bit word addresses. Fields not listed read 0 and ignore
-writes. ``s`` is an SRQ number and ``q`` a QP number.
+writes. A write to a read-only register returns status 2 and changes nothing. The
+write-only BIST register reads as 0. ``s`` is an SRQ number and ``q`` a QP number.
 
 ===============  ===========  ======  ========================================
 Address          Name         Access  Fields
