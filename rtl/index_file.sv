@@ -89,11 +89,12 @@ module index_file #(
     logic [5:0]  landed;
   } read_view_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     REG_IDLE,
     REG_LOOK,
     REG_REPLY,
-    REG_ACT
+    REG_WAIT,
+    REG_WRITE
   } reg_state_t;
 
   grant_view_t    grant_view [SRQ_COUNT];
@@ -248,6 +249,13 @@ module index_file #(
 
   assign db_apply_posted = db_apply_diff - 16'(db_apply_grants);
 
+  // grants in the apply cycle already see the new posted count
+  logic [2:0] db_posted_cap;
+  logic [3:0] db_posted_at_least;
+
+  assign db_posted_cap = (db_apply_posted > 16'd4) ? 3'd4 : db_apply_posted[2:0];
+  assign db_posted_at_least = {db_posted_cap[2], db_posted_cap[2] | (db_posted_cap[1] & db_posted_cap[0]), db_posted_cap[2] | db_posted_cap[1], db_posted_cap != 3'd0};
+
   // refill pipeline registers
   logic        accept_pending;
   logic [5:0]  accept_srq;
@@ -344,7 +352,8 @@ module index_file #(
     assign landed_cap = (landed > 6'd4) ? 3'd4 : landed[2:0];
     assign posted_cap = (posted > 16'd4) ? 3'd4 : posted[2:0];
     assign landed_at_least = {landed_cap[2], landed_cap[2] | (landed_cap[1] & landed_cap[0]), landed_cap[2] | landed_cap[1], landed_cap != 3'd0};
-    assign posted_at_least = {posted_cap[2], posted_cap[2] | (posted_cap[1] & posted_cap[0]), posted_cap[2] | posted_cap[1], posted_cap != 3'd0};
+    assign posted_at_least = doorbell_hit ? db_posted_at_least
+                                          : {posted_cap[2], posted_cap[2] | (posted_cap[1] & posted_cap[0]), posted_cap[2] | posted_cap[1], posted_cap != 3'd0};
 
     for (genvar k = 0; k < 4; k++) begin : match
       assign lane_hit[k] = lane_high[k][i / 8] & lane_low[k][i % 8];
@@ -738,8 +747,7 @@ module index_file #(
   assign index_data = (reg_select == SELECT_INDEX) ? {look_consumer + look_posted, look_consumer}
                                                    : {look_consumer + {10'd0, look_fetch}, look_consumer + {10'd0, look_landed}};
 
-  // a write that clears enable or error waits for the burst to end
-  assign reg_perform = (reg_state == REG_ACT) & !(reg_wait & reg_busy_srq);
+  assign reg_perform = reg_state == REG_WRITE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -773,7 +781,7 @@ module index_file #(
             reg_error <= 1'b1;
             reg_state <= REG_IDLE;
           end else begin
-            reg_state <= REG_ACT;
+            reg_state <= REG_WAIT;
           end
         end
         REG_REPLY: begin
@@ -782,12 +790,15 @@ module index_file #(
           reg_error <= 1'b0;
           reg_state <= REG_IDLE;
         end
+        REG_WAIT: begin
+          // a write that clears enable or error waits for the burst to end
+          if (!(reg_wait & reg_busy_srq))
+            reg_state <= REG_WRITE;
+        end
         default: begin
-          if (reg_perform) begin
-            reg_done <= 1'b1;
-            reg_error <= 1'b0;
-            reg_state <= REG_IDLE;
-          end
+          reg_done <= 1'b1;
+          reg_error <= 1'b0;
+          reg_state <= REG_IDLE;
         end
       endcase
     end
