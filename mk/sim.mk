@@ -3,13 +3,23 @@ SIM_THREADS ?= 4
 SIM_PERIOD_NS ?= 1.25
 SIM_TESTS := workload distinct spread refill latency race fasthost events sleep resets ring bist
 
+# SIM_SRQ_COUNT builds from a copy of rtl/ with that default for SRQ_COUNT, since the bench may not override it
+SIM_SRQ_COUNT ?=
+ifeq ($(SIM_SRQ_COUNT),)
 sim_rtl := $(sort $(wildcard rtl/*.sv))
+else
+sim_rtl := $(patsubst rtl/%,$(SIM_BUILD)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+endif
 sim_models := $(sort $(wildcard sim/*.v))
 sim_tb := tb/srq_ref_model.sv $(filter-out tb/srq_ref_model.sv,$(sort $(wildcard tb/*.sv)))
 
 .PHONY: bench bench-one bench-build
 
 bench-build: $(SIM_BUILD)/Vsrq_tb
+
+$(SIM_BUILD)/rtl/%.sv: rtl/%.sv mk/sim.mk
+	@mkdir -p $(SIM_BUILD)/rtl
+	sed 's/parameter int SRQ_COUNT = [0-9]*/parameter int SRQ_COUNT = $(SIM_SRQ_COUNT)/' $< > $@
 
 $(SIM_BUILD)/Vsrq_tb: $(sim_rtl) $(sim_models) $(sim_tb) mk/sim.mk
 	@mkdir -p $(SIM_BUILD)

@@ -1,5 +1,5 @@
 module config_regs #(
-  parameter int SRQ_COUNT = 64
+  parameter int SRQ_COUNT = 48
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module index_file #(
-  parameter int SRQ_COUNT = 64
+  parameter int SRQ_COUNT = 48
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -70,10 +70,13 @@ module index_file #(
     logic [4:0] slot;
   } grant_view_t;
 
+  // the wide reads take the held registers and the grants not yet folded in,
+  // so that no adder stands in front of a select
   typedef struct packed {
     logic        enable;
     logic        error;
     logic [2:0]  landed_cap;
+    logic [2:0]  granted;
     logic [15:0] consumer;
   } doorbell_view_t;
 
@@ -83,6 +86,7 @@ module index_file #(
     logic        armed;
     logic [5:0]  watermark;
     logic [15:0] limit;
+    logic [2:0]  granted;
     logic [15:0] consumer;
     logic [15:0] posted;
     logic [5:0]  fetch;
@@ -206,6 +210,7 @@ module index_file #(
   logic [5:0]     db_apply_srq;
   logic [15:0]    db_apply_diff;
   logic [2:0]     db_apply_grants;
+  logic [2:0]     db_apply_granted;
   logic [15:0]    db_apply_posted;
   logic           reg_perform;
   logic           reg_clear_error;
@@ -232,22 +237,25 @@ module index_file #(
   // an index write on the same srq supersedes the doorbell
   assign db_cancel = reg_perform & (reg_select == SELECT_INDEX) & (reg_srq == db_held_srq);
 
-  // the grants of the capture cycle are subtracted after the register, off the grant path
+  // the grants of the capture cycle and those that the held consumer index has
+  // not yet absorbed are subtracted after the register, off the grant path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       db_apply_valid <= 1'b0;
       db_apply_srq <= 6'd0;
       db_apply_diff <= 16'd0;
       db_apply_grants <= 3'd0;
+      db_apply_granted <= 3'd0;
     end else begin
       db_apply_valid <= db_held_valid & !db_cancel;
       db_apply_srq <= db_held_srq;
       db_apply_diff <= db_diff;
       db_apply_grants <= db_grant_count;
+      db_apply_granted <= db_view.granted;
     end
   end
 
-  assign db_apply_posted = db_apply_diff - 16'(db_apply_grants);
+  assign db_apply_posted = db_apply_diff - 16'({1'b0, db_apply_grants} + {1'b0, db_apply_granted});
 
   // grants in the apply cycle already see the new posted count
   logic [2:0] db_posted_cap;
@@ -257,6 +265,8 @@ module index_file #(
   assign db_posted_at_least = {db_posted_cap[2], db_posted_cap[2] | (db_posted_cap[1] & db_posted_cap[0]), db_posted_cap[2] | db_posted_cap[1], db_posted_cap != 3'd0};
 
   // refill pipeline registers
+  logic        offer_sent;
+  logic [5:0]  offer_sent_srq;
   logic        accept_pending;
   logic [5:0]  accept_srq;
   logic        withdraw_valid;
@@ -482,9 +492,9 @@ module index_file #(
     assign outstanding[i] = busy;
 
     assign grant_view[i] = '{enable: enabled, error: stopped, landed_over: landed_at_least, posted_over: posted_at_least, slot: consumer[4:0]};
-    assign doorbell_view[i] = '{enable: enabled, error: stopped, landed_cap: landed_cap, consumer: consumer};
-    assign read_view[i] = '{enable: enabled, error: stopped, armed: armed, watermark: watermark, limit: limit,
-                            consumer: consumer, posted: posted, fetch: fetch, landed: landed};
+    assign doorbell_view[i] = '{enable: enabled, error: stopped, landed_cap: landed_cap, granted: granted, consumer: consumer_held};
+    assign read_view[i] = '{enable: enabled, error: stopped, armed: armed, watermark: watermark, limit: limit, granted: granted,
+                            consumer: consumer_held, posted: posted_held, fetch: fetch_held, landed: landed_held};
   end
 
   // srq state read through one-hot selects; a number without an srq selects nothing and reads as disabled
@@ -545,20 +555,26 @@ module index_file #(
   assign error_event = ix_land_valid & ix_land_error;
   assign error_srq = ix_land_srq;
 
-  // round-robin pick
-  function automatic logic [SRQ_COUNT-1:0] lower_set(input logic [SRQ_COUNT-1:0] value);
-    logic [SRQ_COUNT-1:0] below;
-    below = value << 1;
-    for (int step = 1; step < SRQ_COUNT; step = step * 2)
-      below = below | (below << step);
-    return below;
+  // round-robin pick; the lowest set bit of the candidates above the pointer,
+  // and of all of them in the upper half, is found by halving
+  function automatic logic [6:0] first_set(input logic [127:0] value);
+    logic [127:0]      found;
+    logic [127:0][6:0] position;
+    found = value;
+    position = '0;
+    for (int level = 0; level < 7; level++) begin
+      for (int j = 0; j < (128 >> (level + 1)); j++) begin
+        position[j] = found[2*j] ? position[2*j] : (position[2*j+1] | 7'(1 << level));
+        found[j] = found[2*j] | found[2*j+1];
+      end
+    end
+    return {found[0], position[0][5:0]};
   endfunction
 
   logic                 pick_valid;
   logic [SRQ_COUNT-1:0] candidates;
   logic [SRQ_COUNT-1:0] above;
-  logic [SRQ_COUNT-1:0] upper;
-  logic [SRQ_COUNT-1:0] pick_from;
+  logic [6:0]           chosen;
   logic [SRQ_COUNT-1:0] pick_one;
   logic                 pick_free;
   logic [5:0]           pick_index;
@@ -581,22 +597,16 @@ module index_file #(
   end
 
   assign above = {SRQ_COUNT{1'b1}} << ({1'b0, pick_pointer} + 7'd1);
+  assign chosen = first_set({64'(candidates), 64'(candidates & above)});
+  assign pick_index = chosen[5:0];
+  assign pick_valid = chosen[6] & pick_free;
 
-  assign upper = candidates & above;
-  assign pick_from = (|upper) ? upper : candidates;
-  assign pick_one = pick_from & ~lower_set(pick_from);
-  assign pick_valid = (|candidates) & pick_free;
+  for (genvar i = 0; i < SRQ_COUNT; i++) begin : pick_line
+    assign pick_one[i] = chosen[6] & (pick_index == 6'(i));
+  end
 
   // the free stage gates the pick last, since the context grant comes late
   assign pick_hit = pick_free ? pick_one : '0;
-
-  always_comb begin
-    pick_index = 6'd0;
-    for (int i = 0; i < SRQ_COUNT; i++) begin
-      if (pick_one[i])
-        pick_index = pick_index | 6'(i);
-    end
-  end
 
   // pick, context read, offer
   logic        c_valid;
@@ -604,6 +614,7 @@ module index_file #(
   logic [15:0] c_consumer;
   logic [15:0] c_posted;
   logic [5:0]  c_fetch;
+  logic [2:0]  c_granted;
   logic        c_clk;
   logic        offer_clk;
 
@@ -642,15 +653,18 @@ module index_file #(
       c_consumer <= 16'd0;
       c_posted <= 16'd0;
       c_fetch <= 6'd0;
+      c_granted <= 3'd0;
     end else begin
       c_srq <= b_srq;
       c_consumer <= read_value.consumer;
       c_posted <= read_value.posted;
       c_fetch <= read_value.fetch;
+      c_granted <= read_value.granted;
     end
   end
 
-  // burst length
+  // burst length; the grants not yet folded in cancel out of FI and of the
+  // posted count ahead of it, and only the space needs them
   logic [15:0] fetch_index;
   logic [15:0] posted_ahead;
   logic [5:0]  ahead;
@@ -664,7 +678,7 @@ module index_file #(
   assign fetch_index = c_consumer + {10'd0, c_fetch};
   assign posted_ahead = c_posted - {10'd0, c_fetch};
   assign ahead = (posted_ahead > 16'd32) ? 6'd33 : posted_ahead[5:0];
-  assign space = 6'd32 - c_fetch;
+  assign space = 6'd32 - (c_fetch - 6'(c_granted));
   assign boundary = 6'd32 - {1'b0, fetch_index[4:0]};
   assign room = (space < boundary) ? space : boundary;
   assign by_posted = ahead <= room;
@@ -699,14 +713,18 @@ module index_file #(
       ix_offer_valid <= 1'b0;
       withdraw_valid <= 1'b0;
       withdraw_srq <= 6'd0;
+      offer_sent <= 1'b0;
+      offer_sent_srq <= 6'd0;
       accept_pending <= 1'b0;
       accept_srq <= 6'd0;
     end else begin
       ix_offer_valid <= c_valid & (offer_count != 6'd0);
       withdraw_valid <= c_valid & (offer_count == 6'd0);
       withdraw_srq <= c_srq;
-      accept_pending <= ix_offer_valid;
-      accept_srq <= ix_offer_srq;
+      offer_sent <= ix_offer_valid;
+      offer_sent_srq <= ix_offer_srq;
+      accept_pending <= offer_sent;
+      accept_srq <= offer_sent_srq;
     end
   end
 
@@ -717,6 +735,7 @@ module index_file #(
   logic [15:0] look_posted;
   logic [5:0]  look_fetch;
   logic [5:0]  look_landed;
+  logic [2:0]  look_granted;
   logic [31:0] config_data;
   logic [31:0] index_data;
 
@@ -736,15 +755,17 @@ module index_file #(
       look_posted <= 16'd0;
       look_fetch <= 6'd0;
       look_landed <= 6'd0;
+      look_granted <= 3'd0;
     end else begin
       look_consumer <= read_value.consumer;
       look_posted <= read_value.posted;
       look_fetch <= read_value.fetch;
       look_landed <= read_value.landed;
+      look_granted <= read_value.granted;
     end
   end
 
-  assign index_data = (reg_select == SELECT_INDEX) ? {look_consumer + look_posted, look_consumer}
+  assign index_data = (reg_select == SELECT_INDEX) ? {look_consumer + look_posted, look_consumer + 16'(look_granted)}
                                                    : {look_consumer + {10'd0, look_fetch}, look_consumer + {10'd0, look_landed}};
 
   assign reg_perform = reg_state == REG_WRITE;

@@ -35,7 +35,6 @@ module lane_frontend (
   input  logic [4:0]      offer_slot,
   output logic            trim_hit,
   output logic [4:0]      trim_room,
-  output logic            grant_hit,
 
   output logic            idle
 );
@@ -64,6 +63,7 @@ module lane_frontend (
   logic            hold_push;
   logic            hold_pop;
   logic            send_ok;
+  logic [2:0]      queue_held;
   logic            send;
   logic            send_nomap;
   logic [5:0]      send_srq;
@@ -89,19 +89,18 @@ module lane_frontend (
   logic [3:0]      order_used;
 
   // bank queue, oldest first
-  logic [3:0]      queue_valid;
-  logic [3:0][5:0] queue_srq;
-  logic [3:0][4:0] queue_slot;
-  logic [3:0][1:0] queue_bank;
-  logic [3:0][2:0] queue_order;
-  logic [3:0]      queue_valid_next;
-  logic [3:0][5:0] queue_srq_next;
-  logic [3:0][4:0] queue_slot_next;
-  logic [3:0][1:0] queue_bank_next;
-  logic [3:0][2:0] queue_order_next;
-  logic [3:0]      queue_kept;
-  logic [3:0]      queue_free;
-  logic [2:0]      queue_count;
+  logic [4:0]      queue_valid;
+  logic [4:0][5:0] queue_srq;
+  logic [4:0][4:0] queue_slot;
+  logic [4:0][1:0] queue_bank;
+  logic [4:0][2:0] queue_order;
+  logic [4:0]      queue_valid_next;
+  logic [4:0][5:0] queue_srq_next;
+  logic [4:0][4:0] queue_slot_next;
+  logic [4:0][1:0] queue_bank_next;
+  logic [4:0][2:0] queue_order_next;
+  logic [4:0]      queue_kept;
+  logic [4:0]      queue_free;
 
   // reads and reorder buffers
   logic              flight_valid;
@@ -119,6 +118,13 @@ module lane_frontend (
   logic [1:0]        buffer_kept;
   logic              eligible_old;
   logic              eligible_young;
+  logic [2:0]        head_next;
+  logic [1:0]        buffer_wait;
+  logic [1:0]        waiting_count;
+  logic              old_away;
+  logic              young_away;
+  logic              flight_away;
+  logic              first_is_head;
   logic [127:0]      response_data;
   logic              output_clk;
 
@@ -158,11 +164,13 @@ module lane_frontend (
   assign map_qpn = capture_qpn;
   assign lookup_nomap = !map_valid;
 
-  // send rule: queue entries left after this cycle's read plus requests in transit
+  // send rule: the queue entries now, the requests in transit and this one
+  // must fit the queue; leaving out this cycle's read keeps the arbiter off
+  // the send path, and the fifth entry makes up for it
   assign in_transit = {1'b0, request_valid} + {1'b0, answer_valid};
-  assign queue_count = {2'b0, queue_valid[0]} + {2'b0, queue_valid[1]} + {2'b0, queue_valid[2]} + {2'b0, queue_valid[3]} - {2'b0, |take};
+  assign queue_held = {2'b0, queue_valid[0]} + {2'b0, queue_valid[1]} + {2'b0, queue_valid[2]} + {2'b0, queue_valid[3]} + {2'b0, queue_valid[4]} + {1'b0, in_transit};
   assign order_used = order_count - {3'b0, order_pop} + {2'b0, in_transit};
-  assign send_ok = ({1'b0, queue_count} + {2'b0, in_transit} <= 4'd3) & (order_used <= 4'd7);
+  assign send_ok = (queue_held <= 3'd4) & (order_used <= 4'd7);
   assign send = send_ok & (hold_valid[0] | lookup_valid);
   assign send_nomap = hold_valid[0] ? hold_nomap[0] : lookup_nomap;
   assign send_srq = hold_valid[0] ? hold_srq[0] : map_srq;
@@ -257,9 +265,9 @@ module lane_frontend (
     queue_slot_next = queue_slot;
     queue_bank_next = queue_bank;
     queue_order_next = queue_order;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (take[0] | (take[1] & (i != 0))) begin
-        if (i == 3) begin
+        if (i == 4) begin
           queue_kept[i] = 1'b0;
         end else begin
           queue_kept[i] = queue_valid[i + 1];
@@ -270,9 +278,9 @@ module lane_frontend (
         end
       end
     end
-    queue_free = ~queue_kept & {queue_kept[2:0], 1'b1};
+    queue_free = ~queue_kept & {queue_kept[3:0], 1'b1};
     queue_valid_next = queue_kept;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (arrive & queue_free[i]) begin
         queue_valid_next[i] = 1'b1;
         queue_srq_next[i] = answer_srq;
@@ -285,7 +293,7 @@ module lane_frontend (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid <= 4'd0;
+      queue_valid <= 5'd0;
     end else begin
       queue_valid <= queue_valid_next;
     end
@@ -298,12 +306,38 @@ module lane_frontend (
     queue_order <= queue_order_next;
   end
 
-  // candidates: a read that will not meet the order head needs a free buffer;
-  // the oldest candidate is the head itself when its order index matches
+  // candidates: a read that will not meet the order head needs a free buffer,
+  // and the oldest may read anyway when it is the head; both tests are made a
+  // cycle ahead from the next state, so that the arbiter starts from flops
   assign to_buffer = flight_valid & !from_flight;
   assign buffer_kept = {1'b0, buffer_valid[0] & !from_buffer[0]} + {1'b0, buffer_valid[1] & !from_buffer[1]};
-  assign eligible_young = buffer_kept + {1'b0, to_buffer} <= 2'd1;
-  assign eligible_old = eligible_young | (queue_order[0] == order_head);
+  assign head_next = order_head + {2'b0, order_pop};
+
+  for (genvar i = 0; i < 2; i++) begin : g_wait
+    assign buffer_wait[i] = buffer_load[i] ? (flight_order != head_next) : (buffer_valid[i] & !from_buffer[i] & (buffer_order[i] != head_next));
+  end
+
+  assign waiting_count = {1'b0, buffer_wait[0]} + {1'b0, buffer_wait[1]};
+  assign old_away = queue_order[0] != head_next;
+  assign young_away = queue_order[1] != head_next;
+  assign flight_away = take[0] ? old_away : (take[1] & young_away);
+
+  always_comb begin
+    if (take[0])
+      first_is_head = queue_valid[1] ? !young_away : (order_tail == head_next);
+    else
+      first_is_head = queue_valid[0] ? !old_away : (order_tail == head_next);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible_young <= 1'b1;
+      eligible_old <= 1'b1;
+    end else begin
+      eligible_young <= (waiting_count == 2'd0) | ((waiting_count == 2'd1) & !flight_away);
+      eligible_old <= (waiting_count == 2'd0) | ((waiting_count == 2'd1) & !flight_away) | first_is_head;
+    end
+  end
 
   assign cand_valid[0] = queue_valid[0] & eligible_old;
   assign cand_valid[1] = queue_valid[1] & eligible_young;
@@ -407,15 +441,13 @@ module lane_frontend (
   always_comb begin
     trim_hit = 1'b0;
     trim_room = 5'd0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = 4; i >= 0; i--) begin
       if (queue_valid[i] & (queue_srq[i] == offer_srq)) begin
         trim_hit = 1'b1;
         trim_room = queue_slot[i] - offer_slot;
       end
     end
   end
-
-  assign grant_hit = arrive & (answer_srq == offer_srq);
 
   assign idle = !(capture_valid | skid_valid | lookup_valid | (|hold_valid) | request_valid | answer_valid | order_nonempty);
 
@@ -427,6 +459,8 @@ module lane_frontend (
       assert (!(answer_valid & (order_count == 4'd8) & !order_pop));
       assert (!(to_buffer & (&buffer_valid)));
       assert (ix_gnt_valid == (answer_valid & !answer_nomap));
+      assert (eligible_young == (buffer_kept + {1'b0, to_buffer} <= 2'd1));
+      assert (!queue_valid[0] | (eligible_old == (eligible_young | (queue_order[0] == order_head))));
     end
   end
 

@@ -7,14 +7,9 @@ module refill_engine (
   input  logic [5:0]      offer_srq,
   input  logic [15:0]     offer_index,
   input  logic [5:0]      offer_count,
-  // context bits [63:59] are reserved
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [63:0]     offer_context,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic [58:0]     offer_context,
   input  logic [3:0]      trim_hit,
   input  logic [3:0][4:0] trim_room,
-  input  logic [3:0]      grant_hit,
-  input  logic [3:0][4:0] grant_slot,
   output logic            accept_valid,
   output logic [5:0]      accept_count,
 
@@ -53,13 +48,6 @@ module refill_engine (
   logic [3:0][5:0] room_odd;
   logic [3:0]      smallest;
   logic [3:0]      below;
-  logic [5:0]      queue_count;
-  logic [3:0][5:0] grant_room;
-  logic [3:0][5:0] grant_odd;
-  logic [3:0]      grant_below;
-  logic [5:0]      grant_count;
-  logic            queue_empty;
-  logic            grant_empty;
   logic [5:0]      count;
   logic            empty;
 
@@ -134,9 +122,10 @@ module refill_engine (
   logic [1:0]      stage_last;
   logic [1:0]      stage_error;
 
-  // trim against the oldest granted read not yet performed, which has the
-  // smallest room; a trimmed burst ends at an odd index so that its last
-  // beat is full
+  // trim against the oldest queued read of the srq, which has the smallest
+  // room; grants still arriving are younger than the CI that the count used,
+  // so the queues suffice. A trimmed burst ends at an odd index so that its
+  // last beat is full
   assign first_slot = offer_index[4:0];
 
   for (genvar k = 0; k < 4; k++) begin : g_room
@@ -158,39 +147,16 @@ module refill_engine (
   end
 
   always_comb begin
-    queue_count = offer_count;
-    queue_empty = 1'b0;
+    count = offer_count;
+    empty = 1'b0;
     if (|below) begin
-      queue_count = 6'd0;
+      count = 6'd0;
       for (int k = 0; k < 4; k++) begin
-        queue_count = queue_count | ({6{smallest[k]}} & room_odd[k]);
-        queue_empty = queue_empty | (smallest[k] & (room_odd[k] == 6'd0));
+        count = count | ({6{smallest[k]}} & room_odd[k]);
+        empty = empty | (smallest[k] & (room_odd[k] == 6'd0));
       end
     end
   end
-
-  // reads granted in this cycle are younger than every queued read, so they
-  // count only without a queue hit, and the lowest lane holds the oldest;
-  // the grants arrive late, so their rooms are prepared for every lane
-  for (genvar k = 0; k < 4; k++) begin : g_grant
-    assign grant_room[k] = {1'b0, grant_slot[k] - first_slot};
-    assign grant_odd[k] = grant_room[k] - {5'd0, (grant_room[k] != 6'd0) & (grant_room[k][0] ^ first_slot[0])};
-    assign grant_below[k] = grant_room[k] < offer_count;
-  end
-
-  always_comb begin
-    grant_count = offer_count;
-    grant_empty = 1'b0;
-    for (int k = 3; k >= 0; k--) begin
-      if (grant_hit[k]) begin
-        grant_count = grant_below[k] ? grant_odd[k] : offer_count;
-        grant_empty = grant_below[k] & (grant_odd[k] == 6'd0);
-      end
-    end
-  end
-
-  assign count = (|trim_hit) ? queue_count : grant_count;
-  assign empty = (|trim_hit) ? queue_empty : grant_empty;
 
   always_comb begin
     free_tag = 5'd0;
@@ -233,8 +199,8 @@ module refill_engine (
     end
   end
 
-  // the free entry loads on every offer, which keeps the late trim off the
-  // gate enable; only an accepted offer marks it busy
+  // the free entry loads on every offer, which keeps the trim off the gate
+  // enable; only an accepted offer marks it busy
   for (genvar t = 0; t < 32; t++) begin : g_tag
     logic [5:0] srq;
     logic [4:0] slot;

@@ -19,7 +19,10 @@ module srq_pf (
   input  logic [5:0]   ix_offer_srq,
   input  logic [15:0]  ix_offer_index,
   input  logic [5:0]   ix_offer_count,
+  // context bits [63:59] are reserved
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0]  ix_offer_context,
+  // verilator lint_on UNUSEDSIGNAL
   output logic         ix_accept_valid,
   output logic [5:0]   ix_accept_count,
   output logic         ix_land_valid,
@@ -90,6 +93,12 @@ module srq_pf (
   logic [7:0]  map_write_qpn;
   logic [15:0] map_write_entry;
   logic        bist_request;
+  logic        offer_valid;
+  logic [5:0]  offer_srq;
+  logic [15:0] offer_index;
+  logic [5:0]  offer_count;
+  logic [58:0] offer_context;
+  logic        offer_clk;
 
   // between units
   logic [3:0]           map_read;
@@ -115,7 +124,6 @@ module srq_pf (
   logic [255:0]         write_pair;
   logic [3:0]           trim_hit;
   logic [3:0][4:0]      trim_room;
-  logic [3:0]           grant_hit;
   logic [3:0]           lane_idle;
   logic                 refill_idle;
 
@@ -144,11 +152,13 @@ module srq_pf (
       enable <= 1'b0;
       map_write <= 1'b0;
       bist_request <= 1'b0;
+      offer_valid <= 1'b0;
       pf_idle <= 1'b1;
     end else begin
       enable <= lane_enable;
       map_write <= map_wr_valid;
       bist_request <= bist_start;
+      offer_valid <= ix_offer_valid;
       pf_idle <= (&lane_idle) & refill_idle;
     end
   end
@@ -158,6 +168,21 @@ module srq_pf (
       map_write_qpn <= map_wr_qpn;
       map_write_entry <= map_wr_entry;
     end
+  end
+
+  // offer register
+  clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (ix_offer_valid),
+    .test_enable (scan_en),
+    .clk_gated   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_srq <= ix_offer_srq;
+    offer_index <= ix_offer_index;
+    offer_count <= ix_offer_count;
+    offer_context <= ix_offer_context[58:0];
   end
 
   // lanes and their map copies
@@ -190,11 +215,10 @@ module srq_pf (
       .take          (take[l]),
       .read_bank     (read_bank[l]),
       .read_data     (lane_data[l]),
-      .offer_srq     (ix_offer_srq),
-      .offer_slot    (ix_offer_index[4:0]),
+      .offer_srq     (offer_srq),
+      .offer_slot    (offer_index[4:0]),
       .trim_hit      (trim_hit[l]),
       .trim_room     (trim_room[l]),
-      .grant_hit     (grant_hit[l]),
       .idle          (lane_idle[l])
     );
 
@@ -269,15 +293,13 @@ module srq_pf (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .offer_valid   (ix_offer_valid),
-    .offer_srq     (ix_offer_srq),
-    .offer_index   (ix_offer_index),
-    .offer_count   (ix_offer_count),
-    .offer_context (ix_offer_context),
+    .offer_valid   (offer_valid),
+    .offer_srq     (offer_srq),
+    .offer_index   (offer_index),
+    .offer_count   (offer_count),
+    .offer_context (offer_context),
     .trim_hit      (trim_hit),
     .trim_room     (trim_room),
-    .grant_hit     (grant_hit),
-    .grant_slot    (ix_gnt_slot),
     .accept_valid  (ix_accept_valid),
     .accept_count  (ix_accept_count),
     .land_valid    (ix_land_valid),

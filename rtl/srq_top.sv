@@ -1,5 +1,5 @@
 module srq_top #(
-  parameter int SRQ_COUNT = 64
+  parameter int SRQ_COUNT = 48
 ) (
   input  logic           lane0_req_valid,
   output logic           lane0_req_ready,

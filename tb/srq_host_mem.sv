@@ -93,6 +93,10 @@ module srq_host_mem (
     end
     s = int'(axi_araddr[25:20]);
     g = int'(axi_araddr[19:16]);
+    if (s >= srq_count) begin
+      fail($sformatf("AR address %012h is in the ring of SRQ %0d, beyond the SRQ count", axi_araddr, s));
+      return;
+    end
     offset = int'(axi_araddr[15:0]);
     size = h_size[s][g];
     if (axi_araddr[4:0] != 0)

@@ -2,6 +2,7 @@
 
 package srq_ref_model;
 
+  // every 6-bit SRQ number, of which the first srq_count exist
   localparam int SRQS = 64;
   localparam int QPS = 256;
   localparam int LANES = 4;
@@ -46,6 +47,7 @@ package srq_ref_model;
 
   // bench clock edge count and error count
   int now;
+  int srq_count;
   int trace_srq;
   int errors;
   bit checks_on;
@@ -199,6 +201,7 @@ package srq_ref_model;
 
   function automatic void model_init();
     now = 0;
+    srq_count = SRQS;
     errors = 0;
     trace_srq = -1;
     checks_on = 0;
@@ -339,8 +342,10 @@ package srq_ref_model;
 
   function automatic void doorbell_taken(int s, int pi16);
     int rel;
-    rel = (pi16 - m_ci_start[s]) & 16'hffff;
     m_doorbells++;
+    if (s >= srq_count)
+      return;
+    rel = (pi16 - m_ci_start[s]) & 16'hffff;
     m_posted[s] = rel;
     hist_add(s, rel);
   endfunction

@@ -165,6 +165,9 @@ module srq_tb;
   int db_last_accept;
   int ev_ready_mode;
   bit ev_waiting;
+  bit order_on;
+  bit order_pending [SRQS];
+  int order_last;
   logic [6:0] ev_held;
   int rst_low;
   int rst_high;
@@ -181,6 +184,8 @@ module srq_tb;
   bit ring_rx_gap;
 
   // measurement
+  bit share_on;
+  int share_count [LANES];
   bit measure_on;
   int measure_ok;
   int measure_first;
@@ -229,6 +234,10 @@ module srq_tb;
     db_last_accept = -1;
     ev_ready_mode = 1;
     ev_waiting = 0;
+    order_on = 0;
+    order_last = -1;
+    for (int s = 0; s < SRQS; s++)
+      order_pending[s] = 0;
     ev_held = '0;
     rst_low = 0;
     rst_high = 0;
@@ -240,6 +249,7 @@ module srq_tb;
     ring_rx_frame = '0;
     ring_rx_count = 0;
     ring_rx_gap = 0;
+    share_on = 0;
     measure_on = 0;
     measure_ok = 0;
     measure_first = -1;
@@ -330,13 +340,16 @@ module srq_tb;
           fail("db_ready high in reset");
         if (ev_valid)
           fail("ev_valid high in reset");
-        check_quiet_outputs("rst_n asserted");
+        if (!test_mode)
+          check_quiet_outputs("rst_n asserted");
       end
       if (rst_high >= 4 && !db_ready)
         fail("db_ready low in operation");
-      if (rst_high > 0 && rst_high < 16)
+
+      // test_mode holds the clamps open
+      if (rst_high > 0 && rst_high < 16 && !test_mode)
         check_quiet_outputs("partition held in reset after rst_n");
-      if (clamp_expect || pm_sleep_ack)
+      if ((clamp_expect || pm_sleep_ack) && !test_mode)
         check_quiet_outputs("partition asleep");
       if (m_lane_state == 0 && rst_low != 1)
         for (int k = 0; k < LANES; k++)
@@ -357,6 +370,10 @@ module srq_tb;
           end
         end
         response_edge();
+        if (share_on)
+          for (int k = 0; k < LANES; k++)
+            if (rsp_valid[k] && rsp_status_port[k] == 3'(ST_OK))
+              share_count[k]++;
         for (int k = 0; k < LANES; k++)
           if (req_valid[k] && req_ready[k]) begin
             request_taken(k, lane_request[k].qpn, lane_request[k].exp_status, lane_request[k].exp_abs);
@@ -383,6 +400,8 @@ module srq_tb;
         if (ev_waiting && !(ev_valid && {ev_srq, ev_type} == ev_held))
           fail("event withdrawn or changed before ev_ready");
         if (ev_valid && ev_ready) begin
+          if (order_on)
+            order_check(int'(ev_srq), int'(ev_type));
           event_taken(int'(ev_srq), int'(ev_type));
           ev_waiting = 0;
         end else if (ev_valid) begin
@@ -406,6 +425,24 @@ module srq_tb;
       $finish;
     end
   end
+
+  // limit events alone leave in rising SRQ order, from the SRQ after the last one taken
+  function automatic void order_check(int s, int kind);
+    int want;
+    if (kind != EV_LIMIT || !order_pending[s]) begin
+      fail($sformatf("%s event of SRQ %0d taken, no such event is pending", kind == EV_LIMIT ? "limit" : "error", s));
+      return;
+    end
+    want = -1;
+    if (order_last >= 0)
+      for (int i = 1; i <= SRQS && want < 0; i++)
+        if (order_pending[(order_last + i) % SRQS])
+          want = (order_last + i) % SRQS;
+    if (want >= 0 && s != want)
+      fail($sformatf("limit event of SRQ %0d taken after SRQ %0d, round-robin order gives SRQ %0d", s, order_last, want));
+    order_pending[s] = 0;
+    order_last = s;
+  endfunction
 
   // rst_n: every SRQ, event and request is gone
   function automatic void reset_seen();
@@ -593,8 +630,9 @@ module srq_tb;
     ring_access(1, addr, data, 1, unused);
   endtask
 
+  // reads send ones in the data bytes, which a read ignores, so that a read taken as a write shows
   task automatic ring_read(input int addr, output logic [31:0] data);
-    ring_access(0, addr, 32'd0, 1, data);
+    ring_access(0, addr, 32'hffff_ffff, 1, data);
   endtask
 
   task automatic ring_expect(input int addr, input logic [31:0] expected, input string what);
@@ -784,10 +822,12 @@ module srq_tb;
   endfunction
 
   // consume every posted WQE of the given SRQs, retrying misses
-  task automatic drain(int first = 0, int count = SRQS, int timeout = 40000);
+  task automatic drain(int first = 0, int count = -1, int timeout = 40000);
     int start;
     int pending [$];
     int turn;
+    if (count < 0)
+      count = srq_count - first;
     stop_traffic();
     start = now;
     turn = 0;
@@ -851,6 +891,22 @@ module srq_tb;
     fail("partition never became awake");
   endtask
 
+  function automatic logic [31:0] id_word();
+    return {16'd0, 8'd1, 8'(srq_count)};
+  endfunction
+
+  // every loop, SRQ choice and figure follows the count that ID gives
+  task automatic read_srq_count();
+    logic [31:0] id;
+    ring_read(12'h000, id);
+    if (id[31:8] != 24'd1 || id[7:0] < 8'd48 || id[7:0] > 8'd64) begin
+      fail($sformatf("ID reads %08h, expected version 1 and an SRQ count of 48 to 64", id));
+      return;
+    end
+    srq_count = int'(id[7:0]);
+    $display("SRQ count %0d", srq_count);
+  endtask
+
   task automatic bring_up();
     rst_n = 0;
     ring_rst_n = 0;
@@ -862,6 +918,7 @@ module srq_tb;
     #0.3 rst_n = 1;
     repeat (4) @(posedge ring_clk);
     wait_awake();
+    read_srq_count();
   endtask
 
   task automatic sleep_enter();
@@ -929,22 +986,22 @@ module srq_tb;
   task automatic run_workload();
     int start_ok;
     bring_up();
-    config_srqs(0, SRQS, 3, 24, 1);
-    map_identity(0, SRQS);
-    for (int q = 64; q < 96; q++)
-      map_write(q, 1, (q * 5) % SRQS);
+    config_srqs(0, srq_count, 3, 24, 1);
+    map_identity(0, srq_count);
+    for (int q = srq_count; q < srq_count + 32; q++)
+      map_write(q, 1, (q * 5) % srq_count);
     lane_enable(1);
     h_lat_min = 30;
     h_lat_max = 90;
     h_interleave = 1;
     h_arready_pct = 85;
     h_gap_pct = 5;
-    for (int s = 0; s < SRQS; s++)
+    for (int s = 0; s < srq_count; s++)
       void'(post(s, 24 + rnd(40)));
     for (int k = 0; k < LANES; k++)
-      for (int q = 0; q < 96; q++)
+      for (int q = 0; q < srq_count + 32; q++)
         lane_qps[k].push_back(q);
-    for (int s = 0; s < SRQS; s++)
+    for (int s = 0; s < srq_count; s++)
       db_srqs.push_back(s);
     db_rate = 60;
     db_inc_max = 8;
@@ -958,25 +1015,29 @@ module srq_tb;
     $display("workload: %0d WQEs in 4000 cycles, %0d bursts", m_ok_total - start_ok, h_ar_total);
     drain();
     wait_refill_idle(20);
-    for (int s = 0; s < SRQS; s += 3)
+    for (int s = 0; s < srq_count; s++)
       check_srq_regs(s, 1);
   endtask
 
   task automatic run_distinct();
     real figure;
+    int used;
     bring_up();
-    config_srqs(0, 32, 1, 32, 1);
-    map_identity(0, 32);
+    used = srq_count - srq_count % 4;
+    config_srqs(0, used, 1, 32, 1);
+    map_identity(0, used);
     lane_enable(1);
     h_lat_min = 4;
     h_lat_max = 8;
-    for (int s = 0; s < 32; s++)
+    for (int s = 0; s < used; s++)
       void'(post(s, 32));
     wait_refill_idle(40);
     @(posedge clk);
+
+    // lane k takes the SRQs k, k + 4 and so on, so the lanes stay on different banks
     measure_on = 1;
     for (int k = 0; k < LANES; k++)
-      for (int j = 0; j < 8; j++)
+      for (int j = 0; j < used / 4; j++)
         for (int i = 0; i < 32; i++)
           lane_queue[k].push_back('{qpn: k + 4 * j, exp_status: ST_OK, exp_abs: i});
     wait_lanes_idle();
@@ -988,7 +1049,7 @@ module srq_tb;
       if (lane_acc_count[k] != lane_acc_last[k] - lane_acc_first[k] + 1)
         fail($sformatf("lane %0d accepted %0d requests in %0d cycles on distinct banks", k, lane_acc_count[k],
                        lane_acc_last[k] - lane_acc_first[k] + 1));
-    for (int s = 0; s < 32; s += 5)
+    for (int s = 0; s < used; s += 5)
       check_srq_regs(s, 1);
   endtask
 
@@ -996,30 +1057,49 @@ module srq_tb;
     int start_ok;
     real figure;
     bring_up();
-    config_srqs(0, SRQS, 3, 24, 1);
-    map_identity(0, SRQS);
+    config_srqs(0, srq_count, 3, 24, 1);
+    map_identity(0, srq_count);
     lane_enable(1);
     h_lat_min = 10;
     h_lat_max = 20;
-    for (int s = 0; s < SRQS; s++)
+    for (int s = 0; s < srq_count; s++)
       void'(post(s, 32));
     wait_refill_idle(40);
-    for (int s = 0; s < SRQS; s++)
-      void'(post(s, 100));
+    for (int s = 0; s < srq_count; s++)
+      void'(post(s, 200));
     wait_doorbells();
     for (int k = 0; k < LANES; k++)
-      for (int q = 0; q < SRQS; q++)
+      for (int q = 0; q < srq_count; q++)
         lane_qps[k].push_back(q);
     traffic_on = 1;
     cycles(100);
     start_ok = m_ok_total;
+    for (int k = 0; k < LANES; k++)
+      share_count[k] = 0;
+    share_on = 1;
     cycles(1000);
     figure = real'(m_ok_total - start_ok) / 1000.0;
     $display("spread: %0d WQEs in 1000 cycles, %0d beats landed", m_ok_total - start_ok, h_beat_total);
     $display("FIGURE spread_wqe_per_cycle %0.3f", figure);
+
+    // the prefetched WQEs are gone after this, so the rate falls to that of refill, and the lanes share it
+    cycles(2000);
+    share_on = 0;
+    begin
+      int total;
+      total = 0;
+      for (int k = 0; k < LANES; k++)
+        total += share_count[k];
+      $display("spread: lanes delivered %0d, %0d, %0d and %0d in 3000 cycles", share_count[0], share_count[1],
+               share_count[2], share_count[3]);
+      for (int k = 0; k < LANES; k++)
+        if (real'(share_count[k]) < 0.95 * real'(total) / real'(LANES))
+          fail($sformatf("lane %0d delivered %0d of %0d WQEs, rotating priority gives each lane a quarter", k,
+                         share_count[k], total));
+    end
     drain();
     wait_refill_idle(20);
-    for (int s = 0; s < SRQS; s += 7)
+    for (int s = 0; s < srq_count; s += 7)
       check_srq_regs(s, 1);
   endtask
 
@@ -1028,7 +1108,7 @@ module srq_tb;
     int ci;
     int bursts [SRQS];
     bring_up();
-    for (int s = 0; s < SRQS; s++) begin
+    for (int s = 0; s < srq_count; s++) begin
       ci = (s % 8 == 0) ? 16'hffe1 + 2 * s : (s * 74 + 1) & 16'hffff;
       setup_ring(s, 3);
       write_context(s);
@@ -1036,22 +1116,22 @@ module srq_tb;
       setup_ring(s, 3);
       srq_ctrl(s, 1, 16);
     end
-    map_identity(0, SRQS);
+    map_identity(0, srq_count);
     lane_enable(1);
     h_lat_min = 12;
     h_lat_max = 12;
 
     // odd PI after odd CI, so the next burst starts mid-beat
-    for (int s = 0; s < SRQS; s++)
+    for (int s = 0; s < srq_count; s++)
       void'(post(s, 16 + 2 * (s % 4)));
     wait_refill_idle(40);
-    for (int s = 0; s < SRQS; s++)
+    for (int s = 0; s < srq_count; s++)
       void'(post(s, 150));
     wait_doorbells();
     for (int k = 0; k < LANES; k++)
-      for (int q = 0; q < SRQS; q++)
+      for (int q = 0; q < srq_count; q++)
         lane_qps[k].push_back(q);
-    for (int s = 0; s < SRQS; s++)
+    for (int s = 0; s < srq_count; s++)
       bursts[s] = h_ar_count[s];
     traffic_on = 1;
 
@@ -1064,7 +1144,7 @@ module srq_tb;
       while (waiting && now - start < 6000) begin
         @(posedge clk);
         waiting = 0;
-        for (int s = 0; s < SRQS; s++)
+        for (int s = 0; s < srq_count; s++)
           if (h_ar_count[s] < bursts[s] + 2)
             waiting = 1;
       end
@@ -1082,7 +1162,7 @@ module srq_tb;
     $display("FIGURE refill_wqe_per_cycle %0.3f", figure);
     drain();
     wait_refill_idle(20);
-    for (int s = 0; s < SRQS; s += 4)
+    for (int s = 0; s < srq_count; s += 4)
       check_srq_regs(s, 1);
 
     // one SRQ refilling alone with a fast host, consumed by all lanes
@@ -1105,6 +1185,34 @@ module srq_tb;
     $display("refill: SRQ 7 alone took %0d bursts", h_ar_count[7]);
     wait_refill_idle(20);
     check_srq_regs(7, 1);
+
+    // each SRQ refilling alone and rung again while its burst is out, so its offer is the last one.
+    // The burst fails, so every SRQ also raises an error event with nothing else pending.
+    h_lat_min = 30;
+    h_lat_max = 30;
+    for (int s = 0; s < srq_count; s++) begin
+      int start;
+      h_err_srq = s;
+      h_err_beat = 0;
+      m_expect[s][EV_ERROR]++;
+      void'(post(s, 3));
+      wait_doorbells();
+      start = now;
+      while (!h_out[s] && now - start < 200)
+        @(posedge clk);
+      if (!h_out[s])
+        fail($sformatf("refill: SRQ %0d issued no burst", s));
+      void'(post(s, 3));
+      while (m_events[s][EV_ERROR] < m_expect[s][EV_ERROR] && now - start < 400)
+        @(posedge clk);
+      check_events($sformatf("refill error on SRQ %0d alone", s));
+      srq_ctrl(s, 1, 16, 1);
+      wait_refill_idle(8);
+    end
+    drain();
+    wait_refill_idle(20);
+    for (int s = 0; s < srq_count; s += 5)
+      check_srq_regs(s, 1);
   endtask
 
   task automatic run_latency();
@@ -1246,11 +1354,75 @@ module srq_tb;
     wait_refill_idle(20);
     for (int s = 0; s < 16; s += 5)
       check_srq_regs(s, 1);
+    one_bank_rounds();
+  endtask
+
+  // Each lane reads its own four SRQs in turn, aligned so that every request of a round falls on one
+  // bank. The lane queues fill and reads wait many cycles while the fast host refills the same slots,
+  // so a burst that is not trimmed against every queued read overwrites a WQE before it is read.
+  task automatic one_bank_rounds();
+    for (int s = 0; s < 16; s++)
+      void'(post(s, 100));
+    wait_refill_idle(20);
+    for (int s = 0; s < 16; s++)
+      for (int i = (4 - (abs_ci(s) + s) % 4) % 4; i > 0; i--)
+        lane_queue[s % LANES].push_back('{qpn: s, exp_status: ST_OK, exp_abs: -1});
+    wait_lanes_idle();
+    for (int s = 0; s < 16; s++)
+      if ((abs_ci(s) + s) % 4 != 0)
+        fail($sformatf("SRQ %0d not aligned for the one-bank rounds", s));
+    for (int n = 0; n < 48; n++)
+      for (int k = 0; k < LANES; k++)
+        for (int j = 0; j < 4; j++)
+          lane_queue[k].push_back('{qpn: 4 * k + j, exp_status: ST_OK, exp_abs: abs_ci(4 * k + j) + n});
+    wait_lanes_idle();
+    drain(0, 16);
+    wait_refill_idle(20);
+    for (int s = 0; s < 16; s += 5)
+      check_srq_regs(s, 1);
+  endtask
+
+  // limit events are armed on every stride-th SRQ while ev_ready is low, then taken back to back.
+  // Arming starts after the last SRQ taken, so the first event raised is also the first in turn.
+  task automatic event_pass(int stride, int offset);
+    int list [$];
+    int first;
+    int start;
+    bit left;
+    for (int s = offset; s < srq_count; s += stride)
+      list.push_back(s);
+    first = 0;
+    foreach (list[i])
+      if (list[i] <= order_last)
+        first = i + 1;
+    ev_ready_mode = 0;
+    for (int i = 0; i < list.size(); i++) begin
+      int s;
+      s = list[(first + i) % list.size()];
+      m_expect[s][EV_LIMIT]++;
+      order_pending[s] = 1;
+      ring_write(12'h101 + 4 * s, 32'd1);
+    end
+    cycles(8);
+    ev_ready_mode = 1;
+    start = now;
+    left = 1;
+    while (left && now - start < 4 * srq_count + 40) begin
+      @(posedge clk);
+      left = 0;
+      for (int s = 0; s < SRQS; s++)
+        if (order_pending[s])
+          left = 1;
+    end
+    if (left)
+      fail($sformatf("limit events of stride %0d from SRQ %0d not all taken", stride, offset));
   endtask
 
   task automatic run_events();
     logic [31:0] data;
     int start;
+    int strides [$];
+    int offsets [$];
     bring_up();
     config_srqs(20, 10, 2, 32, 1);
     map_identity(20, 10);
@@ -1258,6 +1430,18 @@ module srq_tb;
     h_lat_min = 4;
     h_lat_max = 10;
     ev_ready_mode = 1;
+
+    // round-robin order over sparse sets, so each SRQ meets its pending neighbours at several distances
+    for (int s = 0; s < srq_count; s++)
+      if (s < 20 || s >= 30)
+        srq_ctrl(s, 1, 0);
+    strides = '{1, 2, 2, 4, 4, 4, 4, 8, 8, 8, 8, 16, 16, 16, 32, 32, 32, 48, 40, 36, 34};
+    offsets = '{0, 0, 1, 0, 1, 2, 3, 0, 3, 5, 6, 2, 9, 13, 1, 7, 20, 4, 11, 22, 28};
+    order_on = 1;
+    foreach (strides[i])
+      event_pass(strides[i], offsets[i]);
+    order_on = 0;
+    check_events("limit events in round-robin order");
 
     // limit reached by consumption
     void'(post(20, 10));
@@ -1594,12 +1778,109 @@ module srq_tb;
         fail($sformatf("context word written as ring_rst_n ended reads %08h", data));
       $display("resets: frame after ring reset %s, context reads %08h", got ? "returned" : "dropped", data);
     end
-    ring_expect(12'h000, 32'h0000_0140, "ID after ring reset");
+    ring_expect(12'h000, id_word(), "ID after ring reset");
     cycles(300);
     drain(0, 16);
     wait_refill_idle(20);
     for (int s = 0; s < 16; s += 3)
       check_srq_regs(s, 1);
+    reset_bypass();
+  endtask
+
+  // test_mode bypasses both reset synchronizers, so each domain leaves reset at its pin
+  task automatic reset_bypass();
+    logic [63:0] frame;
+    int returned;
+    int release_edge;
+    #0.2 test_mode = 1;
+    cycles(4);
+
+    // a frame whose first byte meets the first ring_clk edge after ring_rst_n rises
+    while (ring_active || ring_requests.size() > 0)
+      @(posedge ring_clk);
+    ring_active = 1;
+    ring_rx_q.delete();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (3) @(negedge ring_clk);
+    #0.5 ring_rst_n = 1;
+    frame = {8'd0, 8'h00, 8'h00, 32'd0, 8'd0};
+    for (int b = 7; b >= 0; b--) begin
+      ring_in_valid = 1;
+      ring_in_data = frame[8 * b +: 8];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    repeat (100) @(posedge ring_clk);
+    returned = ring_rx_q.size();
+    if (returned != 1 || ring_rx_q[0] != {8'd255, 8'h00, 8'h00, id_word(), 8'd1})
+      fail($sformatf("test_mode: frame on the first ring_clk edge after ring_rst_n, %0d returned, first %016h",
+                     returned, returned > 0 ? ring_rx_q[0] : 64'd0));
+    ring_rx_q.delete();
+    ring_active = 0;
+
+    // a doorbell on the first edge after rst_n rises
+    #0.29 rst_n = 0;
+    cycles(4);
+    void'(post(1, 2));
+    #0.41 rst_n = 1;
+    release_edge = now + 1;
+    while (doorbell_queue.size() > 0 && now < release_edge + 20)
+      @(posedge clk);
+    if (db_last_accept < release_edge || db_last_accept > release_edge + 1)
+      fail($sformatf("test_mode: doorbell held over rst_n accepted at edge %0d, rst_n rose before edge %0d",
+                     db_last_accept, release_edge));
+    wait_awake();
+    ring_expect(12'h102 + 4 * 1, 32'h0002_0000, "doorbell taken in test_mode after rst_n");
+    #0.2 test_mode = 0;
+    cycles(4);
+  endtask
+
+  // SRQ numbers at or above the count name no SRQ
+  task automatic absent_srqs();
+    logic [31:0] unused;
+    int ars;
+    if (srq_count == SRQS) begin
+      $display("ring: every SRQ number names an SRQ at a count of %0d", srq_count);
+      return;
+    end
+
+    // registers and context words answer status 2, at both ends of the range in full
+    for (int s = srq_count; s < SRQS; s++) begin
+      ring_access(1, 12'h100 + 4 * s, 32'h0000_2001, 2, unused);
+      ring_access(0, 12'h102 + 4 * s, 32'd0, 2, unused);
+      ring_access(1, 12'h400 + 2 * s, 32'h1234_5678, 2, unused);
+      ring_access(0, 12'h401 + 2 * s, 32'd0, 2, unused);
+      if (s == srq_count || s == SRQS - 1) begin
+        ring_access(0, 12'h100 + 4 * s, 32'd0, 2, unused);
+        ring_access(1, 12'h101 + 4 * s, 32'd1, 2, unused);
+        ring_access(0, 12'h101 + 4 * s, 32'd0, 2, unused);
+        ring_access(1, 12'h102 + 4 * s, 32'h0010_0000, 2, unused);
+        ring_access(1, 12'h103 + 4 * s, 32'd0, 2, unused);
+        ring_access(0, 12'h103 + 4 * s, 32'd0, 2, unused);
+        ring_access(0, 12'h400 + 2 * s, 32'd0, 2, unused);
+        ring_access(1, 12'h401 + 2 * s, 32'd0, 2, unused);
+      end
+    end
+
+    // doorbells are taken and ignored, and mapped QPs answer NOMAP
+    ars = h_ar_total;
+    for (int s = srq_count; s < SRQS; s++) begin
+      map_write(176 + s, 1, s);
+      doorbell_queue.push_back('{srq: s, pi: 16 + s});
+    end
+    wait_doorbells();
+    for (int s = srq_count; s < SRQS; s++) begin
+      ring_expect(12'h800 + 176 + s, {16'd0, 1'b1, 9'd0, 6'(s)}, "QP mapped beyond the SRQ count");
+      for (int k = 0; k < LANES; k++)
+        lane_queue[k].push_back('{qpn: 176 + s, exp_status: ST_NOMAP, exp_abs: -1});
+    end
+    wait_lanes_idle();
+    cycles(50);
+    if (h_ar_total != ars)
+      fail("refill read issued after doorbells for SRQ numbers beyond the count");
+    $display("ring: SRQ numbers %0d to %0d checked as absent", srq_count, SRQS - 1);
   endtask
 
   task automatic run_ring();
@@ -1614,7 +1895,7 @@ module srq_tb;
     bring_up();
 
     // reset values
-    ring_expect(12'h000, 32'h0000_0140, "ID");
+    ring_expect(12'h000, id_word(), "ID");
     ring_expect(12'h001, 32'h0000_0000, "CONTROL after reset");
     ring_expect(12'h002, 32'h0000_0001, "STATUS after reset");
     ring_expect(12'h100 + 4 * 9, 32'd0, "SRQ_CTRL after reset");
@@ -1626,7 +1907,7 @@ module srq_tb;
     ring_access(1, 12'h000, 32'hffff_ffff, 2, unused);
     ring_access(1, 12'h002, 32'hffff_ffff, 2, unused);
     ring_access(1, 12'h103 + 4 * 9, 32'h0001_0001, 2, unused);
-    ring_expect(12'h000, 32'h0000_0140, "ID after a write");
+    ring_expect(12'h000, id_word(), "ID after a write");
     for (int i = 0; i < 8; i++) begin
       int addr;
       addr = no_register[i];
@@ -1657,12 +1938,12 @@ module srq_tb;
     ring_write(12'h401 + 2 * 9, 32'h0000_1234);
     ring_expect(12'h400 + 2 * 9, 32'ha5a5_5a5a, "CONTEXT_LO");
     ring_expect(12'h401 + 2 * 9, 32'h0000_1234, "CONTEXT_HI");
-    ring_write(12'h400 + 2 * 63, 32'h0f0f_f0f0);
-    ring_write(12'h401 + 2 * 63, 32'h07ff_ffff);
-    ring_expect(12'h400 + 2 * 63, 32'h0f0f_f0f0, "CONTEXT_LO of SRQ 63");
-    ring_expect(12'h401 + 2 * 63, 32'h07ff_ffff, "CONTEXT_HI of SRQ 63");
-    ring_write(12'h100 + 4 * 63, 32'h0000_0500);
-    ring_expect(12'h100 + 4 * 63, 32'h0000_0500, "SRQ_CTRL of SRQ 63");
+    ring_write(12'h400 + 2 * (srq_count - 1), 32'h0f0f_f0f0);
+    ring_write(12'h401 + 2 * (srq_count - 1), 32'h07ff_ffff);
+    ring_expect(12'h400 + 2 * (srq_count - 1), 32'h0f0f_f0f0, "CONTEXT_LO of the last SRQ");
+    ring_expect(12'h401 + 2 * (srq_count - 1), 32'h07ff_ffff, "CONTEXT_HI of the last SRQ");
+    ring_write(12'h100 + 4 * (srq_count - 1), 32'h0000_0500);
+    ring_expect(12'h100 + 4 * (srq_count - 1), 32'h0000_0500, "SRQ_CTRL of the last SRQ");
     ring_write(12'h800 + 255, 32'hffff_ffff);
     ring_expect(12'h800 + 255, 32'h0000_803f, "QP_MAP fields");
     ring_write(12'h800 + 255, 32'h0000_0000);
@@ -1686,17 +1967,17 @@ module srq_tb;
     // a frame cut short is dropped, and a frame behind one in progress is dropped
     begin
       int returned;
-      ring_write(12'h400 + 2 * 50, 32'h0000_0000);
-      ring_write(12'h400 + 2 * 51, 32'h0000_0000);
-      ring_raw({8'd0, 8'h84, 8'(2 * 50), 32'h1111_1111, 8'd0}, 5, 64'd0, 0, returned, back);
+      ring_write(12'h400 + 2 * 44, 32'h0000_0000);
+      ring_write(12'h400 + 2 * 45, 32'h0000_0000);
+      ring_raw({8'd0, 8'h84, 8'(2 * 44), 32'h1111_1111, 8'd0}, 5, 64'd0, 0, returned, back);
       if (returned != 0)
         fail($sformatf("a frame of five bytes returned as %016h", back));
-      ring_raw({8'd0, 8'h84, 8'(2 * 50), 32'h2222_2222, 8'd0}, 8, {8'd0, 8'h84, 8'(2 * 51), 32'h3333_3333, 8'd0}, 8,
+      ring_raw({8'd0, 8'h84, 8'(2 * 44), 32'h2222_2222, 8'd0}, 8, {8'd0, 8'h84, 8'(2 * 45), 32'h3333_3333, 8'd0}, 8,
                returned, back);
-      if (returned != 1 || back != {8'd255, 8'h84, 8'(2 * 50), 32'h2222_2222, 8'd1})
+      if (returned != 1 || back != {8'd255, 8'h84, 8'(2 * 44), 32'h2222_2222, 8'd1})
         fail($sformatf("two frames back to back: %0d returned, first %016h", returned, back));
-      ring_expect(12'h400 + 2 * 50, 32'h2222_2222, "frame ahead of a dropped frame");
-      ring_expect(12'h400 + 2 * 51, 32'h0000_0000, "frame dropped behind one in progress");
+      ring_expect(12'h400 + 2 * 44, 32'h2222_2222, "frame ahead of a dropped frame");
+      ring_expect(12'h400 + 2 * 45, 32'h0000_0000, "frame dropped behind one in progress");
     end
 
     // SRQ 9 serves the indices written above
@@ -1714,26 +1995,42 @@ module srq_tb;
     void'(post(9, 6));
     drain(9, 1);
 
-    // a read of the BIST register starts nothing
-    ring_access(0, 12'h003, 32'd0, -1, unused);
+    // reads of BIST and CONTROL write nothing
+    ring_expect(12'h003, 32'h0000_0000, "BIST read");
     ring_expect(12'h001, 32'h0000_0001, "CONTROL after a read of BIST");
     ring_expect(12'h002, 32'h0000_0001, "STATUS after a read of BIST");
+    ring_access(0, 12'h001, 32'h0000_0000, 1, unused);
+    ring_expect(12'h001, 32'h0000_0001, "CONTROL after a read that carried 0");
 
-    // limit and indices of every other SRQ, disabled
-    for (int s = 10; s < SRQS; s++) begin
+    // limit and indices of every other SRQ, disabled, with each posted bit both ways
+    for (int s = 0; s < srq_count; s++) begin
       int ci;
-      int pi;
+      int posted;
+      if (s == 9)
+        continue;
       ci = (s * 1031 + 5) & 16'hffff;
-      pi = (ci + (s << 9) + s) & 16'hffff;
-      ring_write(12'h102 + 4 * s, {16'(pi), 16'(ci)});
-      srq_epoch(s, ci, (pi - ci) & 16'hffff);
+      posted = ((s * 16'h9e37) ^ 16'h5a5a) & 16'hffff;
+      ring_write(12'h102 + 4 * s, {16'(ci + posted), 16'(ci)});
+      srq_epoch(s, ci, posted);
       ring_write(12'h101 + 4 * s, 32'(s * 257 + 3));
     end
-    for (int s = 10; s < SRQS; s++) begin
+    absent_srqs();
+    for (int s = 0; s < srq_count; s++) begin
+      int ci;
+      int posted;
+      if (s == 9)
+        continue;
       ring_expect(12'h101 + 4 * s, 32'(s * 257 + 3), "SRQ_LIMIT of every SRQ");
       ring_expect(12'h102 + 4 * s, {16'(abs_pi(s)), 16'(abs_ci(s))}, "SRQ_INDEX of every SRQ");
+      ci = ~abs_ci(s) & 16'hffff;
+      posted = ~m_posted[s] & 16'hffff;
+      ring_write(12'h102 + 4 * s, {16'(ci + posted), 16'(ci)});
+      srq_epoch(s, ci, posted);
+      ring_expect(12'h102 + 4 * s, {16'(abs_pi(s)), 16'(abs_ci(s))}, "SRQ_INDEX of every SRQ, inverted");
       ring_expect(12'h103 + 4 * s, {16'(abs_ci(s)), 16'(abs_ci(s))}, "SRQ_FETCH of every SRQ");
     end
+    for (int s = 0; s < 8; s++)
+      srq_index(s, 0, 0);
 
     // map writes streamed across the wake copy
     config_srqs(0, 8, 2, 32, 1);
