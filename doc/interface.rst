@@ -408,7 +408,7 @@ Port of srq_pf           Dir   Width  Function
 ``ix_offer_index``       in    16     FI, first WQE of the burst
 ``ix_offer_count``       in    6      WQEs offered, 1 to 32
 ``ix_offer_context``     in    64     the SRQ's context word
-``ix_accept_valid``      out   1      answer to the offer one cycle before
+``ix_accept_valid``      out   1      answer to the offer two edges before
 ``ix_accept_count``      out   6      WQEs accepted, 0 when declined
 ``ix_land_valid``        out   1      one beat written to the store
 ``ix_land_srq``          out   6      SRQ of the beat
@@ -434,8 +434,13 @@ queue at edge 4, so ``ix_gnt_*`` are the only partition inputs that are not
 registered at the pins. A request whose map entry is not valid never
 reaches the index file, and the lane answers NOMAP in its turn.
 
-An offer on ``ix_offer_*`` is answered on ``ix_accept_*`` from a register
-loaded at the next edge. ``ix_accept_count`` may be lower than the offer
+An offer on ``ix_offer_*`` is registered at the partition pins and
+answered on ``ix_accept_*`` from a register loaded at the second edge
+after the offer. The refill engine trims the offer in the cycle between
+those edges, against the granted reads of that SRQ still waiting in the
+lanes' bank queues. A grant made before the index file read CI for the
+offer is in a bank queue or already read by then, and a later grant is at
+or above that CI, so the offer count already keeps it safe. ``ix_accept_count`` may be lower than the offer
 after the trim, and is 0 when no tag is free or the trim leaves nothing.
 The index file adds the accepted count to FI and clears the SRQ's
 outstanding mark when the count is 0. Offers may come in every cycle, each

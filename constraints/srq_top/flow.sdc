@@ -20,3 +20,8 @@ source $here/async.sdc
 # test_mode is held steady in every mode, so the flow times it from the clock edge only to keep its
 # fanout buffered; at 40% of the cycle its path through the clamps to the outputs would have no time left
 set_input_delay {*}$clk_arrival -max 0 [get_ports test_mode]
+
+# the flow's check_setup counts an input with only a max delay as unconstrained, so the flow alone
+# gives the asynchronous inputs an arrival at the edge; the bounds above still override it
+set_input_delay -clock clk 0 [get_ports {rst_n pm_sleep_req}]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
