@@ -8,12 +8,15 @@ second review of the same documents, made by reading them. Each fix below
 stands in *Carnallite-SRQ specification* or *Carnallite-SRQ interface*.
 
 Bench runs are runs of the top-level testbench, named by their ``test``
-argument. The Murphi models run under ``make model``. None of the tests and
-runs in the table has run yet. Those marked planned come after layout.
+argument. All twelve pass at ``SRQ_COUNT`` 48 under ``signoff run
+signoff/srq_top.toml --only lock,design,bench``. The two Murphi models pass
+under ``make model``, and each of their eight broken variants gives its
+counterexample (*Carnallite-SRQ protocol models*). Checks marked planned
+need the clock trees, routing or the final netlist, and have not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 31 8 28 18 10
+   :widths: 5 27 8 24 24 12
 
    * - ID
      - Failing case
@@ -27,29 +30,35 @@ runs in the table has run yet. Those marked planned come after layout.
        up to index 72, which a fast host writes into the slot of 40 before
        40 is read.
      - serious
-     - The refill engine trims each burst against the slots of all pending
-       reads of the SRQ, and the offer count keeps the burst below CI + 32.
-     - ``test=fasthost``, ``model/srq_messages.m``
-     - not run yet
+     - The refill engine trims each burst to end before the slot of the
+       oldest unread entry of its SRQ in every bank queue. The offer count
+       keeps the burst below the CI it read plus 32, which covers later
+       grants.
+     - ``test=fasthost``, both protocol models (``pipeline_no_trim`` gives
+       the counterexample)
+     - fixed, passes
    * - R2
      - With one SRQ needing refill, the pick in the cycle after an offer
        still sees the old flags and offers the same SRQ again, so WQEs are
        fetched twice or unread slots are overwritten.
      - serious
-     - The pick sets the outstanding mark at once, and a declined offer
-       clears it.
-     - ``test=refill`` with one SRQ alone and an assertion of at most one
-       burst per SRQ at the AXI port, ``model/srq_pipeline.m``
-     - not run yet
+     - The pick sets the outstanding mark at once, and a withdrawn or
+       declined offer clears it.
+     - ``test=refill`` with SRQ 7 refilling alone, the bench's check of at
+       most one burst in flight per SRQ in every run, both models
+       (``*_mark_at_acceptance``)
+     - fixed, passes
    * - R3
      - A grant arrives two cycles after L2 sends its request and cannot be
        undone, so a two-entry bank queue cannot keep two candidates, and
        spread throughput falls below 2.5.
      - serious
-     - Four entries per lane, two of them candidates. L2 sends only while
-       the queue, the two requests in flight and the new one fit in four.
-     - ``test=spread`` with refill streaming
-     - not run yet
+     - Five entries per lane, two of them candidates. L2 sends only while
+       the queue, the two requests in flight and the new one fit in five,
+       and lane eligibility is registered a cycle ahead.
+     - ``test=spread`` with refill streaming, 2.733 WQEs a cycle against
+       2.5, and ``test=distinct``, 4.000
+     - fixed, passes
    * - R4
      - After a doorbell that posts 17 WQEs, each later burst of 32 starts
        mid-beat and takes 17 beats, below two WQEs a cycle.
@@ -57,8 +66,8 @@ runs in the table has run yet. Those marked planned come after layout.
      - A burst does not cross a multiple of 32 in the index, and one cut by
        space or by that boundary ends on an odd index. Host rings are
        aligned to their size.
-     - ``test=refill`` from odd PI and CI
-     - not run yet
+     - ``test=refill`` from odd PI and CI, 2.000 WQEs a cycle
+     - fixed, passes
    * - R5
      - The stage table left out the register at the grant inputs. Counted,
        the fallback register after the RAM reaches the limit of 7 with
@@ -66,27 +75,30 @@ runs in the table has run yet. Those marked planned come after layout.
      - minor
      - The grant inputs are not registered at the partition pins and get
        70% of the cycle inside it. Latency is 6 edges, 7 with the fallback.
-     - ``test=latency`` on RTL, the gate-level latency run on the netlists
-     - RTL not run yet, netlists planned
+     - ``test=latency``, 6 cycles on RTL, and the latency run on the
+       netlists
+     - RTL passes, netlists planned
    * - R6
      - The one-cycle grant budget left out setup, derates, the clamp and
        skew, which leaves about 750 ps for about 22 logic levels.
      - serious
      - Index-interface outputs leave within 12% of the cycle, L2 and L3 are
-       clocked within 20 ps, and a grant reads 13 bits of its SRQ. About
+       clocked within 20 ps, and a grant reads 15 bits of its SRQ. About
        880 ps remain.
-     - Synthesis of ``index_file`` alone with a 700 ps grant constraint
-       (``runs/index_file_r6.rst``)
-     - not run yet
+     - Synthesis of ``index_file`` alone with 700 ps on the grant inputs,
+       +165.6 ps without wire at ``SRQ_COUNT`` 64 (*Index file grant path
+       alone*), then flat timing of L2 to L3 after the clock trees
+     - synthesis met, flat timing planned
    * - R7
      - 64 SRQs of 96 bits, checked in full each cycle, need about 24,000
        cells, which puts the always-on side near 29,600 against 21,000.
      - serious
-     - FI and LI are 6-bit offsets, counts are capped and kept
-       incrementally (76 bits per SRQ), and ``SRQ_COUNT`` is set at the
-       first synthesis.
-     - First synthesis cell counts (``runs/synthesis.rst``)
-     - not run yet
+     - FI and LI are 6-bit offsets, counts are kept incrementally, and
+       ``SRQ_COUNT`` is set at the first synthesis.
+     - First synthesis (*Synthesis and die size*), index file 49,499 cells
+       at 64 and 37,985 at 48
+     - ``SRQ_COUNT`` set to 48, both levels still 67,178 cells against
+       about 50,000
    * - R8
      - The kit's RAM Liberty already carries about 2.3 mW per RAM at
        800 MHz, and sign-off adds the specified RAM load to it, so IR drop
@@ -101,10 +113,12 @@ runs in the table has run yet. Those marked planned come after layout.
        RAMs with keep-outs were taller than the 84 um row, and neither level
        reads 53% when the partition counts as one macro.
      - minor
-     - Partition of 240 x 120 um with the row columns given by width, map
-       RAMs abutted in stacks under one keep-out, 53% measured flat.
+     - Partition of 240.03 x 119.88 um set by the RAM row, map RAMs abutted
+       in stacks under one keep-out, die derived from the synthesized area
+       at 53% measured flat.
      - ``make check-floorplan``
-     - not run yet
+     - passes at run top-5 (``SRQ_COUNT`` 64), 50.0% flat at placement
+       (*Top placement*)
    * - R10
      - With the partition nets unknown while off, unreset data registers
        stay unknown through the wake reset, and lane and AXI outputs go
@@ -120,19 +134,22 @@ runs in the table has run yet. Those marked planned come after layout.
        its working state, which opened the clamps on unknown values, dropped
        the acknowledge and skipped the map copy.
      - serious
-     - The power controller resets to the sleeping state and afterwards
-       either stays asleep or runs the whole wake.
-     - Four-state simulation with ``rst_n`` pulsed while off, ``test=sleep``
-       on RTL
-     - RTL not run yet, four-state planned
+     - The power controller resets to its off state and afterwards either
+       stays asleep or runs the whole wake. ``pm_sleep_ack`` is low only
+       while ``rst_n`` is asserted.
+     - ``test=sleep`` pulses ``rst_n`` while asleep, then checks that the
+       acknowledge returns and the wake copies the map, and the four-state
+       simulation with ``rst_n`` pulsed while off
+     - RTL passes, four-state planned
    * - R12
      - A ring map write during the wake copy is overwritten by the copy, and
        the lanes use the old SRQ until the next wake.
      - serious
      - Ring map writes wait, with the handshake held, from the start of the
        wake until the copy ends.
-     - ``test=ring`` with a map write at each cycle of the copy
-     - not run yet
+     - ``test=ring`` streams map writes across 24 wake copies and consumes
+       on each QP written
+     - fixed, passes
    * - R13
      - BIST overwrites the ring RAMs while LI stays ahead of CI, so after
        the reload a grant returns the March pattern with status OK.
@@ -140,16 +157,16 @@ runs in the table has run yet. Those marked planned come after layout.
      - BIST starts with the sleep drain and ends with FI = LI = CI for all
        SRQs. Lanes stay not ready until ``LANE_ENABLE`` is set.
      - ``test=bist`` started in mid-traffic
-     - not run yet
+     - fixed, passes
    * - S1
      - An SRQ with PI = FI before a sleep has FI = CI after the wake, but a
        need bit evaluated only on a change stays clear, so with no new
        doorbell each consume gets MISS. Enable and error clear fail alike.
      - serious
-     - The need bits are evaluated from the registers for all SRQs each
+     - The index tests of the need bit are evaluated for all SRQs every
        cycle.
      - ``test=sleep``, refill after the wake with no doorbell
-     - not run yet
+     - fixed, passes
    * - S2
      - A burst outstanding when an SRQ is disabled and set up again lands
        afterwards under the same SRQ and delivers WQEs of the old ring with
@@ -159,32 +176,38 @@ runs in the table has run yet. Those marked planned come after layout.
        outstanding, and an ``SRQ_INDEX`` write, allowed only while disabled,
        sets FI = LI = CI.
      - ``test=events``, disable with a burst outstanding
-     - not run yet
+     - fixed, passes
    * - S3
      - BIST overwrites the contexts while the enable and indices survive, so
        refill reads the host at an address built from the March pattern.
      - serious
      - A BIST start clears ``LANE_ENABLE``, and refill needs it.
      - ``test=bist``, no refill before the lane enable
-     - not run yet
+     - fixed, passes
    * - S4
-     - While a map write waits out the wake copy (about 69 ring clocks),
+     - While a map write waits out the wake copy (about 100 ring clocks),
        further frames arrive that the ring node can neither refuse nor
        perform, and they are lost.
      - serious
-     - Each frame returns with a status, and the ring master keeps at most
-       one frame for the node outstanding.
-     - ``test=ring``, back-to-back map writes across the wake copy
-     - not run yet
+     - Each frame returns with a status, and the ring master keeps one
+       frame outstanding on the ring.
+     - ``test=ring`` streams map writes across 24 wake copies
+     - fixed, passes
    * - S5
      - With the clock insertion delay counted into the AXI output budget,
        about 23 ps remain for wire and buffers once both levels have clock
        trees.
      - serious
-     - No change. Port budgets count from the mean clock arrival, so about
-       367 ps remain, and the AXI output registers sit at the east edge.
-     - Sign-off timing after the clock tree
-     - planned
+     - None. Port budgets count from the mean clock arrival
+       (``at_mean_arrival``), so insertion is not part of them. What
+       matters is that port registers stay within the window around the
+       mean arrival that the clocks check of ``signoff`` judges after the
+       clock tree.
+     - OpenSTA at the slow corner on the synthesized netlist of both levels
+       with an estimated ``BUFx4`` tree. The AXI output slack stayed at
+       +308.8 ps for mean insertions of 263, 419 and 575 ps, while a budget
+       from the clock port lost about 1.05 ps per ps of insertion.
+     - case wrong for this design, clocks check planned
    * - S6
      - With one WQE posted and landed and two lanes on the SRQ, the second
        lane gets MISS instead of EMPTY, since one EMPTY bit cannot tell
@@ -193,4 +216,4 @@ runs in the table has run yet. Those marked planned come after layout.
      - A posted count capped at 4 replaces the EMPTY bit, and a lane whose
        rank is not below it gets EMPTY.
      - ``test=race``
-     - not run yet
+     - fixed, passes

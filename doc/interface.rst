@@ -11,7 +11,7 @@ Conventions
 -----------
 
 A transfer on a valid/ready port happens at a rising edge where both are
-high. ``SRQ_COUNT`` is a parameter between 48 and 64 (64 in this build). An
+high. ``SRQ_COUNT`` is a parameter between 48 and 64 (48 in this build). An
 SRQ number at or above ``SRQ_COUNT`` names no SRQ. Indices are 16 bits and
 wrap. WQE index ``i`` of SRQ ``s`` is held in slot ``p = i mod 32``.
 
@@ -182,10 +182,13 @@ Refill
 
 The index file keeps, for each SRQ, whether it needs a refill: enabled, not
 stopped, ``LANE_ENABLE`` set, no burst or offer outstanding, ``PI != FI``,
-``FI - CI`` below the watermark, and ``FI - CI`` below 32. This is
-evaluated from the SRQ's registers in every cycle, so an SRQ becomes a
-candidate again after a wake, a BIST, an enable or a cleared error without
-any new doorbell. A round-robin pick offers at most one SRQ a cycle to the
+``FI - CI`` below the watermark, ``FI - CI`` below 32, and not the single
+free slot that follows an odd CI at ``FI - CI = 31`` (its burst would round
+to nothing). The index tests are taken from the registers of the previous
+cycle and the flags are live, so an SRQ becomes a candidate again after a
+wake, a BIST, an enable or a cleared error without any new doorbell. An SRQ
+whose register access may clear ENABLE or ERROR is not picked until that
+access ends. A round-robin pick offers at most one SRQ a cycle to the
 refill engine.
 
 A burst fetches WQEs ``FI`` to ``FI + n - 1`` with ``n`` from 1 to 32. It
@@ -233,10 +236,11 @@ Doorbells, limit events and ring accesses continue while the partition
 sleeps and wakes. A ring map write that arrives during the map copy waits
 until the copy ends.
 
-After ``rst_n`` the power controller starts from the sleeping state, with
-the clamps closed, the partition clock stopped and ``pm_sleep_ack`` high.
-It stays asleep while the synchronized request is high, and otherwise runs
-the whole wake sequence.
+While ``rst_n`` is asserted, ``pm_sleep_ack`` is low, the clamps are
+closed, the partition clock is stopped and the partition reset is held.
+After ``rst_n`` the power controller starts from the sleeping state and
+raises ``pm_sleep_ack`` at the next edge. It stays asleep while the
+synchronized request is high, and otherwise runs the whole wake sequence.
 
 Resets
 ------
@@ -345,13 +349,15 @@ Register rules
 
 A write to ``SRQ_INDEX`` is allowed only while ENABLE is 0, and otherwise
 returns status 2. It sets PI and CI, sets ``FI = LI = CI``, disarms the
-limit and clears ERROR. A read of ``SRQ_INDEX`` or ``SRQ_FETCH`` returns
+limit and clears ERROR. A doorbell for the same SRQ accepted at either of
+the two edges before the write takes effect is overridden by the write. A read of ``SRQ_INDEX`` or ``SRQ_FETCH`` returns
 the values after the cycle in which it is performed.
 
 A write to ``SRQ_CTRL`` that clears ENABLE, or that clears ERROR, waits
 until the SRQ has no refill offer or burst outstanding, then takes effect.
 Clearing ERROR also sets ``FI = LI``. A write that only changes WATERMARK
-or sets ENABLE takes effect at once. The WATERMARK field takes 1 to 32
+or sets ENABLE takes effect at once, except that a pick in the next cycle
+may still use the old watermark. The WATERMARK field takes 1 to 32
 (values above 32 act as 32), and an SRQ with WATERMARK 0 is never refilled.
 
 A context word may be written at any time. An offer picked after the write
@@ -441,7 +447,8 @@ those edges, against the granted reads of that SRQ still waiting in the
 lanes' bank queues. A grant made before the index file read CI for the
 offer is in a bank queue or already read by then, and a later grant is at
 or above that CI, so the offer count already keeps it safe. ``ix_accept_count`` may be lower than the offer
-after the trim, and is 0 when no tag is free or the trim leaves nothing.
+after the trim, and is 0 when no tag is free, when the address register
+of the AR channel is still full, or when the trim leaves nothing.
 The index file adds the accepted count to FI and clears the SRQ's
 outstanding mark when the count is 0. Offers may come in every cycle, each
 for a different SRQ.

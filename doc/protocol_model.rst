@@ -12,14 +12,14 @@ meet, which is far below the design's.
 ==========================  =============  ===============  ===============
 Item                        Design         Message model    Pipeline model
 ==========================  =============  ===============  ===============
-SRQs                        64             2                2
+SRQs                        48             2                2
 Lanes                       4              2                2
 Slots for each SRQ          32             4                4
 Index range                 65,536         8                8
 WQEs posted beyond CI       up to 32,768   up to 3          5 on SRQ 0,
                                                             1 on SRQ 1
 Banks                       4              not modelled     4
-Bank queue entries          4              1                4
+Bank queue entries          5              1                4
 Tags                        32             one per SRQ      one per SRQ
 ==========================  =============  ===============  ===============
 
@@ -156,6 +156,15 @@ the pick, the banks, the bank write register and the lanes. Versions that
 also took the banks read by the lanes left out as an input, with one or two
 WQEs on SRQ 1, ran past five minutes. The same-cycle meeting of a pick and a
 write that clears ENABLE is in neither model.
+
+The pipeline model keeps the four-entry bank queue and the send rule that
+the RTL had when the model was written. The RTL now has five entries and
+registers lane eligibility a cycle ahead, and its send rule allows a send in
+every case that the old one did, so the model covers fewer orders of
+arbitration than the RTL can produce. The model also reads the offer count
+in the cycle that loads the offer register, where the RTL reads it a cycle
+earlier at the context read, and it excludes the single free slot after an
+odd CI only when more than one WQE is posted beyond FI.
 
 Results
 -------

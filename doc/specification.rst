@@ -27,89 +27,98 @@ controller, the clamps on the partition outputs and the doorbell and event
 ports. Both supplies are 0.7 V, and VSS is shared. The partition is
 instantiated once in the top as ``u_pf``.
 
-The SRQ count is the parameter ``SRQ_COUNT`` of ``srq_top``, 64 in this
-build. Counts from 48 to 64 are accepted. The partition is always sized for
-64 SRQs with 6-bit SRQ numbers.
+The SRQ count is the parameter ``SRQ_COUNT`` of ``srq_top``, whose default
+is 48, and counts from 48 to 64 are accepted. SRQ numbers 48 to 63 name no
+SRQ in this build. The partition is always sized for 64 SRQs with 6-bit SRQ
+numbers, and only the top scales with the count.
+
+The count was set at the first synthesis. At 64 the two levels came to about
+79,000 cells against the target of about 50,000 placed cells, with the index
+file at about three times its estimate of 16,000 cells. The index file grows
+with the count, so 48 is the count that comes nearest the target. The design
+was neither padded nor cut to reach it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 56 16
+   :widths: 20 8 54 18
 
    * - Unit
      - Level
      - Job
-     - Cells (estimate)
+     - Cells at 64
    * - ``index_file``
      - top
      - indices, counts and flags of each SRQ, doorbells, grants, landings,
        refill pick and offer, limit check
-     - 16,000
+     - 49,499
    * - ``context_store``
      - top
      - context RAM (``fakeram7_128x64``) and its port
-     - 800
+     - 584
    * - ``event_queue``
      - top
      - pending limit and error events onto ``ev_``
-     - 700
+     - 2,237
    * - ``ring_node``
      - top
      - ring framing on ``ring_clk`` and the handshake into ``clk``
-     - 1,200
+     - 803
    * - ``config_regs``
      - top
      - register decode and global registers
-     - 1,000
+     - 763
    * - ``power_ctrl``
      - top
      - sleep, wake and BIST sequences, clamp enable, partition clock enable
        and reset, map copy
-     - 600
+     - 378
    * - ``pf_clamp``
      - top
      - AND clamps on the 659 partition outputs
-     - 900
+     - 732
    * - ``ao_mbist``
      - top
      - March C- on the context RAM
-     - 400
+     - 265
    * - ``lane_frontend`` (4)
      - pf
      - request capture, map lookup, index request, bank queue, in-order
        output
-     - 4 x 1,900
+     - 8,621
    * - ``map_ram`` (4)
      - pf
      - the lane's copy of the QP map in a ``fakeram7_256x32``
-     -
+     - 372
    * - ``bank_arbiter``
      - pf
      - lane candidates onto banks, ring RAM addresses
-     - 1,000
+     - 576
    * - ``ring_bank`` (4)
      - pf
      - two ``fakeram_256x128`` with read port, refill write port and BIST
        mux
-     - 4 x 900
+     - 4,844
    * - ``crossbar``
      - pf
      - 4x4 of 128 bits from the banks to the lane output registers
-     - 2,500
+     - 3,160
    * - ``refill_engine``
      - pf
      - offer trim, AR issue, 32-entry tag table, landing and bank writes
-     - 10,000
+     - 6,162
    * - ``pf_mbist``
      - pf
      - March C- on the twelve partition RAMs
-     - 1,500
+     - 159
 
-The units add up to about 21,600 always-on and 26,200 switched cells. These
-are estimates until the first synthesis. ``SRQ_COUNT`` is then set within 48
-to 64 to come nearest 50,000 placed cells in all, and the design is neither
-padded nor cut to reach that figure. RAMs, clock gates and synchronizers are
-instantiated through the wrappers ``ram_256x128``, ``ram_256x32``,
-``ram_128x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+The cell counts are from the synthesis record *Synthesis and die size*, at
+``SRQ_COUNT`` 64, before scan replacement, port buffering and repair. The
+partition has 24,018 cells and the top 55,289. At 48 the index file has
+37,985 cells, the top 43,160 and both levels 67,178. These counts precede
+the latest changes to the lanes, the refill engine, the index file and the
+event queue. RAMs, clock gates and synchronizers are instantiated through
+the wrappers ``ram_256x128``, ``ram_256x32``, ``ram_128x64``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``.
 
 Consume path
 ------------
@@ -136,13 +145,18 @@ be added only if the read path fails to close at the slow corner. The grant
 inputs of the partition are not registered at its pins, because a register
 there would take that cycle.
 
+``laneN_req_ready`` is a register. A request accepted while L0 cannot move
+on waits in a skid register, and a map result that L2 cannot send waits in a
+hold of two entries.
+
 Grants
 ^^^^^^
 
-At L3 the index file answers up to four requests from its registered state.
-For lane ``k`` on SRQ ``s``, the rank ``r`` is the number of lower-numbered
-lanes with a request on ``s`` in the same cycle. The first row that holds
-gives the status.
+At L3 the index file answers up to four requests from the SRQ state as it
+stands in that cycle. For lane ``k`` on SRQ ``s``, the rank ``r`` is the
+number of lower-numbered lanes with a request on ``s`` in the same cycle.
+``avail_cap`` is ``min(4, LI - CI)`` and ``posted_cap`` is
+``min(4, PI - CI)``. The first row that holds gives the status.
 
 ==================================  ======  ==============================
 Condition                           Status  Slot
@@ -154,12 +168,16 @@ ERROR is 1                          ERROR
 otherwise                           MISS
 ==================================  ======  ==============================
 
-CI advances by the number of OK grants in the cycle. A grant reads 13 bits
-of its SRQ through a 64:1 multiplexer per lane (``CI[4:0]``, ``avail_cap``,
-``posted_cap``, ENABLE and ERROR), which is what lets the grant and the
-update of CI fit in one cycle. Because ``posted_cap`` counts the posted WQEs
-up to 4, a lane ranked behind the last posted WQE gets EMPTY, while a lane
-ranked behind the last landed but not the last posted WQE gets MISS.
+CI advances by the number of OK grants in the cycle. Each lane reads 15 bits
+of its SRQ (``CI[4:0]``, the two caps as 4-bit thermometers, ENABLE and
+ERROR) through one-hot selects in eight groups of eight. The OK grants of a
+cycle are registered for each SRQ as a thermometer and added into CI, the
+posted count and the offsets wherever those are read in the next cycle. The
+grant path therefore ends at that register, the L3 grant register and the
+clock gates of the SRQs named, and every other state register loads from
+registers. Because ``posted_cap`` counts the posted WQEs up to 4,
+a lane ranked behind the last posted WQE gets EMPTY, while a lane ranked
+behind the last landed but not the last posted WQE gets MISS.
 
 A request whose map entry is not valid does not reach the index file and is
 answered NOMAP by its lane.
@@ -167,33 +185,44 @@ answered NOMAP by its lane.
 Bank queue and arbiter
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane has a bank queue of four entries. L2 sends a request only while
+Each lane has a bank queue of five entries. L2 sends a request only while
 the entries in the queue, the requests at L2 and L3 and the new request
-together number at most four. An uncontended entry stays one cycle in the
-queue and two requests are always in flight, so four entries are the least
-that let a lane take a request each cycle.
+together number at most five, and while the lane's eight-entry response
+order has room. The rule does not subtract the read of the current cycle,
+which keeps the arbiter off the send path. With four entries a lane holding
+two candidates could then not send, so the fifth entry keeps one request a
+cycle flowing while two candidates wait.
 
-The two oldest unread entries of each lane are its candidates. In each cycle
-the bank arbiter matches up to eight candidates to the four banks, with at
-most one grant per lane and per bank, and skips a RAM that a refill write
-holds in that cycle. Priority among lanes rotates. A lane may read its
-younger candidate first, and that WQE then waits in the lane's output buffer
-until the older response has left. At most one WQE is held ahead in this way,
-and while one is held only the oldest unread entry is a candidate. Responses
-keep request order whatever their status.
+The two oldest entries of each lane are its candidates. In each cycle the
+bank arbiter first matches the oldest candidates to the banks, then the
+younger candidates of lanes whose oldest was not granted, on banks that no
+oldest candidate asked for. It grants at most one read per lane and per bank
+and skips a RAM that a refill write holds in that cycle. Priority among lanes
+rotates every cycle. A read that is not the next response to leave goes to
+one of two reorder buffers, and responses keep request order whatever their
+status. A candidate other than the next response is eligible only while at
+most one WQE waits in the buffers, counting the read in flight. Eligibility
+is computed from the lane's next state and registered a cycle ahead, so the
+arbiter starts from flops.
 
 A map write takes all four map RAMs for one cycle, and a lookup due in that
 cycle waits one cycle.
 
 With each lane on a different bank, all WQEs landed and no refill or map
 write, the four lanes deliver four WQEs a cycle. With SRQs spread evenly and
-refill streaming they must deliver at least 2.5.
+refill streaming they must deliver at least 2.5 while the store holds
+prefetched WQEs. Sustained beyond the store's contents, consumption cannot
+exceed the refill rate of two WQEs a cycle, which is one 256-bit AXI beat a
+cycle. That ceiling is set by the AXI data width. When the lanes are held to
+the refill rate, rotating priority gives each lane about a quarter of the
+WQEs.
 
 Ring store
 ----------
 
 The store holds 2,048 WQEs of 128 bits in four banks, 32 slots for each of
-64 SRQs. Each bank is two ``fakeram_256x128``.
+64 SRQs. Each bank is two ``fakeram_256x128``. At ``SRQ_COUNT`` 48 the words
+of SRQs 48 to 63 are used only by memory BIST.
 
 ==========================  ==============================
 Item                        Value for WQE ``i`` of SRQ ``s``
@@ -213,7 +242,7 @@ carries the WQEs of slots ``p`` and ``p + 1`` (``p`` even), which go to RAM
 one cycle. LI advances only after the write, so a granted index always reads
 written data. A read is performed when the RAM samples its address, and slot
 ``p`` may take index ``i + 32`` only after the read of index ``i`` has been
-performed. The space and trim rules of the refill engine enforce this.
+performed. The offer count and the trim of the refill engine enforce this.
 
 Index file
 ----------
@@ -227,23 +256,24 @@ Field            Bits  Meaning
 ``posted``       16    posted count ``P = PI - CI``
 ``fi_off``       6     ``FI - CI``, 0 to 32
 ``li_off``       6     ``LI - CI``, 0 to ``fi_off``
-``avail_cap``    3     ``min(4, li_off)``
-``posted_cap``   3     ``min(4, P)``
+``taken``        4     OK grants of the last cycle, as a thermometer
 ``enable``       1     ENABLE
 ``error``        1     ERROR
 ``outstanding``  1     an offer or a burst is outstanding
 ``armed``        1     LIMIT_ARMED
 ``limit``        16    LIMIT
 ``watermark``    6     WATERMARK
+``need``         1     index tests of the refill need bit, a cycle old
 ===============  ====  ======================================================
 
-That is 76 bits per SRQ and 4,864 flops at 64 SRQs. PI, FI and LI are formed
-as ``CI + P``, ``CI + fi_off`` and ``CI + li_off`` only for register reads
-and offers. As long as doorbells do not move PI backwards,
-``li_off <= fi_off <= 32`` and ``fi_off <= P`` always hold.
+``ci``, ``posted``, ``fi_off`` and ``li_off`` are held before the grants in
+``taken``, which are added when they are read. That is 75 bits per SRQ and
+3,600 flops at 48 SRQs. PI, FI and LI are formed as ``CI + P``,
+``CI + fi_off`` and ``CI + li_off`` only for register reads and offers. As
+long as doorbells do not move PI backwards, ``li_off <= fi_off <= 32`` and
+``fi_off <= P`` always hold.
 
-The table gives each event that changes the state of one SRQ. The caps are
-recomputed from the new values in the same cycle.
+The table gives each event that changes the state of one SRQ.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +283,9 @@ recomputed from the new values in the same cycle.
      - Change
    * - ``g`` OK grants at L3
      - CI grows by ``g``, and ``P``, ``fi_off`` and ``li_off`` fall by ``g``
-   * - Doorbell
-     - in the cycle after the transfer, ``P = db_pi - CI`` with CI after
-       that cycle's grants
+   * - Doorbell accepted at edge ``n``
+     - at edge ``n + 2``, ``P = db_pi - CI`` with CI after the grants
+       registered at ``n + 1``
    * - Landing
      - ``li_off`` grows by ``ix_land_count``, and ``ix_land_last`` clears the
        outstanding mark
@@ -264,12 +294,14 @@ recomputed from the new values in the same cycle.
        new ``li_off``
    * - Pick
      - the outstanding mark is set
+   * - Withdrawal
+     - the outstanding mark clears
    * - Acceptance
      - ``fi_off`` grows by ``ix_accept_count``, and a count of 0 clears the
        outstanding mark
    * - Limit check
-     - when ``enable``, ``armed`` and ``P < limit`` hold in the registered
-       state, a limit event is queued and ``armed`` clears
+     - when ``enable``, ``armed`` and ``P < limit`` hold, a limit event is
+       queued and ``armed`` clears
    * - ``SRQ_LIMIT`` write
      - ``limit`` is written and ``armed`` is set
    * - ``SRQ_INDEX`` write
@@ -283,20 +315,24 @@ recomputed from the new values in the same cycle.
    * - ``rst_n``
      - all fields become 0
 
-All events that meet on one SRQ in one cycle take effect together. Grants
-are judged on the registered state, so a doorbell or a landing in the same
-cycle helps only the next cycle's grants. A register write takes effect at
-the end of its cycle, and grants in that cycle see the old values. When a
-doorbell and an ``SRQ_INDEX`` write land on one SRQ in one cycle, CI comes
-from the write and PI from the doorbell, so that the doorbell is not lost.
-A pick and a clear of the outstanding mark cannot meet, because a pick needs
-the mark clear.
+All events that meet on one SRQ in one cycle take effect together. A
+doorbell accepted at edge ``n`` is applied at ``n + 2``, so the grants
+registered at ``n + 1`` are judged against the old PI and those registered
+at ``n + 2`` see the new posted count. A register write takes effect at the
+end of its cycle, and grants in that cycle see the old values. An ``SRQ_INDEX`` write
+supersedes a doorbell of the same SRQ accepted one or two edges before the
+write is performed, so that PI then comes from the write. A doorbell accepted
+at the write's edge or later is applied after it. The write is allowed only
+while the SRQ is disabled. A pick and a clear of the outstanding mark cannot
+meet, because a pick needs the mark clear.
 
-A write that clears ENABLE or ERROR waits, with the ring handshake held,
-until the outstanding mark of that SRQ is clear. Grants that are still
-unread when an SRQ is disabled, or when its indices are rewritten, are
-protected by the trim of the refill engine, which works on slots and not on
-indices.
+From the cycle in which the index file looks up a register access of an SRQ
+until the access is performed, that SRQ is not picked for refill. A write
+that clears ENABLE or ERROR waits in this state, with the ring handshake
+held, until the outstanding mark of that SRQ is clear, so it never meets an
+offer or a burst. Grants that are still unread when an SRQ is disabled, or
+when its indices are rewritten, are protected by the trim of the refill
+engine, which works on slots and not on indices.
 
 Refill
 ------
@@ -307,64 +343,90 @@ Need bit
 An SRQ needs a refill when all of the following hold:
 
 - ``enable`` is 1, ``error`` is 0 and the outstanding mark is clear
-- ``LANE_ENABLE`` is 1
-- ``P != fi_off`` (PI differs from FI)
+- no register access of the SRQ is in progress
+- ``P > fi_off`` (PI is ahead of FI)
 - ``fi_off < watermark`` and ``fi_off < 32``
-- not the case that ``fi_off`` is 31, CI is odd and ``P - fi_off`` is more
-  than 1
+- not the case that ``fi_off`` is 31 and CI is odd
 
-The last term excludes the one case in which the burst could only end on an
-even index after a cut (see Bursts). Such an SRQ becomes a candidate again
-at its next grant. The need bits are evaluated from the registers for all
-SRQs each cycle, so an SRQ becomes a candidate after a wake, a BIST, an
-enable or a cleared error without any new doorbell.
+The pick takes candidates only while the power controller lets refill run,
+that is in its working state with ``LANE_ENABLE`` set. The last term leaves
+out the case in which a burst of the one free slot would start at an even
+index, and such an SRQ becomes a candidate again at its next grant.
+
+The index tests (the last three terms) are evaluated for every SRQ in every
+cycle and registered, so the pick sees them a cycle old. The flags of the
+first two terms are live. A stale index test can only lead to a pick whose
+count is 0, which is withdrawn, with one exception. In the cycle after a
+write that lowers WATERMARK, the old watermark can still let one pick
+through, and the burst is issued. This departs from the register rules of
+*Carnallite-SRQ interface* and is open. Because the tests run every cycle, an
+SRQ becomes a candidate after a wake, a BIST, an enable or a cleared error
+without any new doorbell.
 
 Pick and offer
 ^^^^^^^^^^^^^^
 
-A round-robin pick chooses one SRQ a cycle among the need bits, but only
-while the power controller lets refill run (the partition awake, no drain
-and no BIST in progress). The pick registers the SRQ and sets its
-outstanding mark at edge ``t``. The context RAM samples the SRQ's context
-address at edge ``t + 1``, or a cycle later when it loses the port. The
-offer register loads at edge ``t + 2`` with the SRQ, FI, the count and the
-context word. The partition answers from its accept register at edge
-``t + 3``, and the index file applies the answer at edge ``t + 4``.
+A round-robin pick chooses at most one SRQ a cycle among the need bits,
+while the pick register is free or moving on. An offer runs through these
+registers.
 
-The count ``n`` is computed from the registered state of the cycle in which
-the offer register loads. It is ``min(P - fi_off, 32 - fi_off,
-32 - (FI mod 32))``. When ``n`` is less than ``P - fi_off`` and
-``FI + n - 1`` is even, ``n`` is reduced by one. A doorbell between the pick
-and the offer can bring the count to 0. Such an offer is withdrawn, which
-means that it is not presented and its outstanding mark clears.
+======  =============================  ==============================================
+Edge    Register                       Content
+======  =============================  ==============================================
+t       pick                           SRQ picked, outstanding mark set
+t + 1   context read                   the context RAM samples the SRQ's context
+                                       address, and FI, P and the space are read
+                                       from the SRQ's registers
+t + 2   offer (``ix_offer_*``)         SRQ, FI, count and context word, or a
+                                       withdrawal when the count is 0
+t + 3   partition pins                 the offer inside ``srq_pf``
+t + 4   accept (``ix_accept_*``)       count after the trim, 0 when declined
+t + 5   index file                     FI grows by the count, or the mark clears
+======  =============================  ==============================================
+
+The context read moves a cycle later each time the context RAM port or the
+register lookup is busy (see Register access), and the stages after it move
+with it. A withdrawal clears the outstanding mark one edge after the offer
+edge.
+
+The count ``n`` is computed from the values read at the context read. It is
+``min(PI - FI, 32 - fi_off, 32 - (FI mod 32))``. When ``n`` is less than
+``PI - FI`` and ``FI + n - 1`` is even, ``n`` is reduced by one. An offer
+whose count is 0 is withdrawn, which means that it is not presented and its
+outstanding mark clears, or the SRQ would never be refilled again. With the
+need bit above, a count of 0 arises only from a doorbell that moves PI back.
+The protocol models, whose need bit admits an SRQ 31 past an odd CI when
+exactly one WQE is posted beyond FI, reach a count of 0 with an ordinary
+doorbell between the pick and the count.
 
 Trim and acceptance
 ^^^^^^^^^^^^^^^^^^^
 
-The refill engine answers an offer in the cycle in which it is presented. A
-read of the offered SRQ is pending when it is an OK grant at the grant
-inputs in that cycle or an unread entry in any bank queue. For each pending
-slot ``q`` the burst may take at most ``(q - FI) mod 32`` WQEs, so that it
-ends before slot ``q``. When the smallest of these cuts the count, and the
-new last index is even, the count is reduced by one more. The engine
-declines with count 0 when the trim leaves nothing or no tag is free.
-Otherwise it takes a free tag, queues the burst for the AR channel and
-answers with the accepted count.
+The refill engine trims the offer in the cycle after it reaches the partition
+pins. For each lane, the oldest entry of the offered SRQ in the lane's bank
+queue gives a room of ``(q - FI) mod 32`` for its slot ``q``, and a lane with
+no such entry gives 32. When the smallest room is below the count, the count
+becomes that room, less one when ``FI + room - 1`` is even. The engine
+declines with count 0 when the trim leaves nothing, when all 32 tags are in
+use or when the AR skid register is full. Otherwise it takes the lowest free
+tag, loads the burst into the AR register or its skid register, and answers
+with the accepted count.
 
-Grants made after the count was computed have indices at or above the CI
-that it used, and the count keeps the burst below that CI plus 32. Grants
-made before it are pending reads that the trim sees, because a grant
-registered at L3 up to the edge at which the offer is presented is either
-at the grant inputs or in a bank queue. Between them the two rules keep a
-slot from being written before its read.
+The bank queues alone are enough. The index file read CI for the count at the
+context read, two edges before the offer reached the pins. A grant
+registered at L3 by then entered its bank queue one edge later, so at the
+trim it is queued or already read. A grant registered later has an index at
+or above that CI, and the count keeps the burst below that CI plus 32, so it
+cannot reach the slot of that grant. Between them the two rules keep a slot
+from being written before its read.
 
 Bursts
 ^^^^^^
 
 A burst fetches WQEs ``FI`` to ``FI + n - 1``. It never crosses a multiple
 of 32 in the index, and so does not cross the end of the host ring (at least
-32 WQEs, aligned to its size) or a 4 KB boundary. A burst cut by space or by the
-boundary of 32 ends on an odd index, so its last beat is full. Only the
+32 WQEs, aligned to its size) or a 4 KB boundary. A burst cut by space or by
+the boundary of 32 ends on an odd index, so its last beat is full. Only the
 first beat after an odd doorbell, a wake or a restart carries a single WQE.
 
 ===================  ========================================================
@@ -377,8 +439,8 @@ AR field             Value
 ``axi_arprot``       ARPROT of the context word
 ===================  ========================================================
 
-Each SRQ has at most one burst outstanding, so 32 tags are enough for 32
-bursts.
+BASE is aligned to the ring size, so the offset is ORed into it. Each SRQ
+has at most one burst outstanding, so 32 tags are enough for 32 bursts.
 
 Landing
 ^^^^^^^
@@ -400,45 +462,53 @@ starting indices.
 A beat with ``axi_rresp`` other than OKAY, and the beats after it in the
 same burst, are not written. They send no landing message except for the
 last beat, whose message carries count 0 with ``ix_land_last`` and
-``ix_land_error``. The tag is freed with the last beat's landing message. A
-beat whose tag is not in use is dropped.
+``ix_land_error``. A burst whose last beat arrives with WQEs still missing
+also ends in error. The tag is freed with the last beat. A beat whose tag is
+not in use is dropped.
 
 Events
 ------
 
-The event queue keeps one pending bit per SRQ and event type, 128 bits at 64
+The event queue keeps one pending bit per SRQ and event type, 96 bits at 48
 SRQs. A limit check or a refill error sets the bit, and a second event of
 the same type merges with a pending one. An event raised in the cycle in
 which ``ev_`` takes the pending event of the same SRQ and type stays
 pending, so it is delivered again and not lost. The queue offers pending
 events in round-robin order over SRQ and type and holds ``ev_valid`` with
-its ``ev_srq`` and ``ev_type`` until ``ev_ready`` is high. Only ``rst_n``
-clears the pending bits.
+its ``ev_srq`` and ``ev_type`` until ``ev_ready`` is high. The next event is
+chosen from registers alone (the pending bits and the event shown, as if the
+shown event were taken), so ``ev_ready`` only loads the output registers.
+Only ``rst_n`` clears the pending bits.
 
 Register access
 ---------------
 
-The ring node receives frames on ``ring_clk``. A frame for another node
-passes through with its hop count lowered. A frame with hop count zero is
-decoded, and its access crosses into ``clk`` through a four-phase request
-and acknowledge with two-flop synchronizers. The address, data and write bit
-are held stable from before the request rises until the acknowledge rises,
-and read data is held from before the acknowledge rises until the request
-falls. ``config_regs`` performs the access, passing SRQ registers to the
-index file and context and map accesses to ``context_store``. The reply
-leaves with hop count 255 and its status. Frames for other nodes keep
-passing while an access waits, and the reply follows any frame that is being
-forwarded.
+The ring node receives frames on ``ring_clk`` and handles one frame at a
+time. A frame for another node is received whole and sent on with its hop
+count lowered. A frame with hop count zero is decoded, and its access
+crosses into ``clk`` through a four-phase request and acknowledge with
+two-flop synchronizers. The address, data and write bit are held stable from
+before the request rises until the acknowledge rises, and read data is held
+from before the acknowledge rises until the request falls. ``config_regs``
+performs the access, passing SRQ registers to the index file and context and
+map accesses to ``context_store``. The reply leaves with hop count 255 and
+its status. A frame that arrives while the node holds another, whether
+forwarding it or waiting on its access, is dropped.
 
 The context RAM holds the SRQ contexts in words 0 to 63 (``CONTEXT_LO`` is
 bits 31 to 0 of the word, ``CONTEXT_HI`` bits 63 to 32) and the always-on
 copy of the QP map in words 64 to 127. The entry of QP ``q`` is bits
 ``16m + 15`` to ``16m`` of word ``64 + q / 4``, with ``m = q mod 4``. A map
-RAM word holds the entry in bits 15 to 0 and zero above.
+RAM word holds the entry in bits 15 to 0 and zero above. Accesses to SRQ
+registers and context words of SRQs at or above ``SRQ_COUNT`` return
+status 2.
 
 The port of the context RAM is given, in order of priority, to BIST (for the
-whole test), the wake copy, the ring access and the refill pick. A ring
-access to a context word or the map waits while BIST runs.
+whole test), the second cycle of a ring write, the wake copy, the first
+cycle of a ring access and the refill pick. A ring access to a context word
+or the map waits while BIST runs. The refill pick also waits while the index
+file looks up a register access, since both read the SRQ registers through
+one select.
 
 Power domains
 -------------
@@ -467,19 +537,19 @@ Sleep
 ^^^^^
 
 The power controller starts a sleep when the synchronized ``pm_sleep_req``
-rises.
+is high in its working state.
 
-#. ``lane_enable`` to the partition falls, so the lanes drop ready, and the
-   refill pick stops.
-#. The drain waits until ``pf_idle`` is high and no SRQ has its outstanding
-   mark set. Outstanding bursts end in this step.
-#. The clamps close, and AWAKE reads 0.
-#. One cycle later the partition clock stops.
-#. One cycle later the partition reset is asserted and ``pm_sleep_ack``
-   rises.
+#. One edge later ``lane_enable`` to the partition and the refill pick's
+   enable fall, so the lanes drop ready and no SRQ is picked.
+#. The drain lasts at least 16 cycles and until ``pf_idle`` is high and no
+   SRQ has its outstanding mark set. Outstanding bursts end in this step.
+#. At one edge the clamps close, the partition clock enable falls, the
+   partition reset is asserted and ``pm_sleep_ack`` rises. AWAKE reads 0.
 
-The power manager may then switch VDD_PF off. Doorbells, limit events and
-ring accesses continue, and a QP map write updates only the context RAM.
+The partition clock stops after that edge, so the partition reset takes
+effect only in the next wake. The power manager may then switch VDD_PF off.
+Doorbells, limit events and ring accesses continue, and a QP map write
+updates only the context RAM.
 
 Wake
 ^^^^
@@ -490,42 +560,47 @@ synchronized request falls, the power controller runs the wake.
 #. The partition clock starts with the partition reset held for 16 cycles.
 #. The partition reset is released, and the index file sets
    ``fi_off = li_off = 0`` and clears the outstanding mark for all SRQs.
-#. The map copy reads context words 64 to 127 and writes the 256 entries
-   into the four map RAMs, one entry a cycle.
-#. The clamps open, ``pm_sleep_ack`` falls, AWAKE reads 1, ``lane_enable``
-   follows ``LANE_ENABLE`` and the refill pick resumes.
+#. The map copy reads context words 64 to 127 and writes the four entries
+   of each word into the four map RAMs, one entry a cycle, six cycles a word
+   and 384 cycles in all.
+#. The clamps open, ``pm_sleep_ack`` falls and AWAKE reads 1. One edge
+   later ``lane_enable`` follows ``LANE_ENABLE`` and the refill pick resumes.
 
-A wake takes about 275 cycles, about 344 ns or 69 ring clocks. A ring write
+A wake takes about 400 cycles, about 500 ns or 100 ring clocks. A ring write
 to the map waits, with its handshake held, from the start of the wake until
 the copy ends, and then writes the context RAM and the map RAMs. The lanes
-raise ready one edge after ``lane_enable`` rises. Refill then fetches again
-from the consumer index of each SRQ.
+raise ready two edges after ``lane_enable`` rises, since the partition
+registers it at its pins. Refill then fetches again from the consumer index
+of each SRQ.
 
 Start from reset
 ^^^^^^^^^^^^^^^^
 
-``power_ctrl`` resets to the sleeping state, with the clamps closed, the
-partition clock stopped, the partition reset held and ``pm_sleep_ack``
-high. When ``rst_n`` ends, it stays asleep if the synchronized request is
-high, and otherwise runs the whole wake. A reset while VDD_PF is off
-therefore leaves the clamps closed, and the map copy always runs before they
-open.
+``power_ctrl`` resets to its off state, with the clamps closed, the
+partition clock stopped and the partition reset held. ``pm_sleep_ack`` is
+low while ``rst_n`` is asserted. At the first edge after the reset ends, the
+power controller raises ``pm_sleep_ack`` and stays asleep if the
+synchronized request is high, and otherwise runs the whole wake. A reset
+while VDD_PF is off therefore leaves the clamps closed, and the map copy
+always runs before they open.
 
 Memory BIST
 ^^^^^^^^^^^
 
-A write of 1 to ``BIST`` clears ``LANE_ENABLE`` and sets BIST_BUSY. The
-power controller drains the partition as for a sleep, with the clamps left
-open. ``pf_mbist`` then runs March C- on the twelve partition RAMs in
-parallel while ``ao_mbist`` runs it on the context RAM. March C- takes ten
-operations per word, so the test lasts 2,560 cycles. At the end the index
-file sets ``fi_off = li_off = 0`` and clears the outstanding mark for all
-SRQs, and BIST_DONE and BIST_FAIL are set. The lanes stay not ready and
-refill stays off until software has reloaded the contexts and the QP map and
-set ``LANE_ENABLE``.
+A write of 1 to ``BIST`` clears ``LANE_ENABLE``. The power controller drains
+the partition as for a sleep, with the clamps left open, then sets
+BIST_BUSY and starts ``pf_mbist`` on the twelve partition RAMs in parallel
+and ``ao_mbist`` on the context RAM. March C- takes ten operations per word,
+so the test lasts 2,560 cycles in the partition and 1,280 on the context
+RAM. When both have finished, the index file sets ``fi_off = li_off = 0``
+and clears the outstanding mark for all SRQs, BIST_BUSY clears, and
+BIST_DONE and BIST_FAIL are set. The lanes stay not ready and refill stays
+off until software has reloaded the contexts and the QP map and set
+``LANE_ENABLE``.
 
-A BIST start is refused with status 2 while AWAKE is 0 or a sleep drain is
-in progress. A sleep request that rises during BIST is served when BIST
+A BIST start is refused with status 2 unless the power controller is in its
+working state, so it is refused while AWAKE is 0 and while a drain or a BIST
+is in progress. A sleep request that rises during BIST is served when BIST
 ends.
 
 Resets
@@ -547,13 +622,14 @@ reset, so their outputs are valid when a reset ends.
      - First transfer after it
    * - ``rst_n``
      - Resets the ``clk`` registers of the top at the next edge and puts the
-       power controller in the sleeping state. The partition registers are reset
+       power controller in its off state. The partition registers are reset
        by the 16 clocks of the wake that follows, since the partition clock
        is stopped. SRQs are disabled with indices 0, events are cleared and
        ``LANE_ENABLE`` is 0. The context RAM and the map RAMs keep their
        contents.
-     - Lanes and AXI are clamped, ``db_ready`` and ``ev_valid`` are low.
-       Ring frames are received, and an access waits until the reset ends.
+     - Lanes and AXI are clamped, and ``db_ready``, ``ev_valid`` and
+       ``pm_sleep_ack`` are low. Ring frames are received, and an access
+       waits until the reset ends.
      - ``db_ready`` rises one edge after the internal reset ends. Lanes
        take requests after the wake once ``LANE_ENABLE`` is set.
    * - ``ring_rst_n``
@@ -571,7 +647,7 @@ reset, so their outputs are valid when a reset ends.
        clamps. It acts only while the partition clock runs.
      - Lanes and AXI are clamped. Doorbells, events and ring accesses
        continue.
-     - The lanes take requests one edge after ``lane_enable`` rises.
+     - The lanes take requests two edges after ``lane_enable`` rises.
        ``axi_rready`` is high from the edge at which the clamps open.
 
 No port accepts a transfer while the logic behind it is in reset. In
@@ -609,59 +685,62 @@ Mode                    Constraints
 
 The partition has ``func``, ``shift`` and ``mbist``. Full scan uses scan flops
 with synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
-Chains hold at most about 600 flops and stay inside one power domain and one
-clock. The top has 20 chains, of which chains 0 to 7 run through the
-partition, as given in *Carnallite-SRQ interface*, Ports of srq_top. Shift
-runs at 100 MHz, and the test ports have 40% of the shift period outside the
-block. Registers that load on an enable are gated in groups through
-``clock_gate`` (ICG with ``scan_en`` on its test enable), for example the
-per-SRQ state of the index file, the tag table and the wide data registers.
-Single flops are not gated. Memory BIST runs March C- at speed on all thirteen
-RAMs, started and read over the ring.
+Chains hold at most 600 flops and stay inside one power domain and one
+clock. The top has 20 chains. Chains 0 to 7 run through the partition, as
+given in *Carnallite-SRQ interface*, Ports of srq_top, chains 8 to 18
+through the always-on ``clk`` logic and chain 19 through the ``ring_clk``
+logic. The flow stitches them by location after placement. In the placed
+runs at ``SRQ_COUNT`` 64 the partition chains held 520 or 521 flops, chains
+8 to 18 at most 498 and chain 19 held 150 (*Partition placement* and *Top
+placement*). Shift runs at 100 MHz, and the test ports have 40% of the shift
+period outside the block. Registers that load on an enable are gated in
+groups through ``clock_gate`` (ICG with ``scan_en`` on its test enable), for
+example the per-SRQ state of the index file, the tag table and the wide data
+registers. Single flops are not gated. Memory BIST runs March C- at speed on
+all thirteen RAMs, started and read over the ring.
 
 Floorplan
 ---------
 
-The die is a 3:2 rectangle. The partition fills its north and east as one
-rectangle of 240 x 120 um. The always-on logic fills a strip 40 um high
-along the south edge, with the context RAM next to the index file. A channel
-of 6 um along the partition's north edge holds the lane port buffers and
-clamps, and a channel of 8 um along its east edge holds those of AXI. The
-coordinates below are from the southwest corner of the core.
+The die is a 3:2 rectangle derived from the synthesized design (see Die and
+utilization). The partition, 240.03 x 119.88 um, sits in the northeast
+corner with a channel of 6 um to the north edge and 8 um to the east edge.
+The north channel holds the lane port buffers and clamps, and the east
+channel those of AXI. The always-on logic fills the strip south of the
+partition and the strip west of it, with the context RAM at the east end of
+the south strip and the partition clock gate below the partition clock pin.
 
-==================  ==========  ==========  ===================================
-Region              x (um)      y (um)      Holds
-==================  ==========  ==========  ===================================
-Always-on strip     0 to 248    0 to 40     top units, context RAM, partition
-                                            clock gate, index-interface clamps
-Partition           0 to 240    40 to 160   ``srq_pf``
-North channel       0 to 248    160 to 166  lane port buffers and clamps
-East channel        240 to 248  40 to 160   AXI port buffers and clamps
-==================  ==========  ==========  ===================================
+The clocks and resets sit on the south edge within 12 um of the southwest
+corner, and the power manager and test ports on the west edge below the
+partition. Lane pins are on the north edge, each lane over its quarter of
+the partition, AXI pins on the east edge beside the partition, and
+doorbells, events and the ring on the south edge from 20 um to 20 um short
+of the east corner. Pins on the north and south edges are on M5, and those on
+the east and west edges on M4.
 
-The clocks and resets sit at the southwest corner, and the power manager and
-test ports on the west edge of the always-on strip. Lane ports are on the
-north edge, AXI on the east edge beside the partition, and doorbells, events
-and the ring on the south edge.
+==========  ===========================  ====  ==============================
+Edge        Ports                        Pins  Length
+==========  ===========================  ====  ==============================
+North       lanes                        568   4 x 58 um, one range per lane
+East        AXI                          336   123.9 um, from the partition's
+                                               south edge to the die's north
+                                               edge
+South       doorbells, events, ring      51    die width less 40 um
+West        power manager, test          44    below the partition
+Southwest   clocks and resets            4     11 um of the south edge
+==========  ===========================  ====  ==============================
 
-==========  ===========================  ====  ==========  ============
-Edge        Ports                        Pins  Length      Pin spacing
-==========  ===========================  ====  ==========  ============
-North       lanes                        568   248 um      0.44 um
-East        AXI                          336   120 um      0.36 um
-South       doorbells, events, ring      51    248 um      4.9 um
-West        power manager, test          44    40 um       0.9 um
-Southwest   clocks and resets            4
-==========  ===========================  ====  ==========  ============
+The tightest spacing is on the east edge, about 0.37 um a pin, over seven M4
+tracks (48 nm pitch). The lanes have about 0.41 um a pin on M5. The partition has the lane pins on its north edge
+under the top's, lanes 0 to 3 from west to east, the AXI pins on its east
+edge, and its other 225 pins (index interface, map write bus, clock, reset,
+test and control) along its south edge, facing the index file. Its clock pin
+is at the middle of its south edge. Pins of both levels are placed again
+after global placement, within the same edges and ranges, so that each
+follows its register.
 
-The tightest spacing is over seven M4 tracks (48 nm pitch) per pin. The
-partition has the lane pins on its north edge under the top's, the AXI pins
-on its east edge, and its other 225 pins (index interface, map write bus, clock, reset, test
-and control) along its south edge, facing the index file. Its clock pin is at the
-middle of its south edge.
-
-Inside the partition the twelve RAMs form one row 84 um high. The row runs
-from west to east as follows:
+Inside the partition the twelve RAMs form one row 84 um high, 10 um above
+the partition's south edge. The row runs from west to east as follows:
 
 - the four map RAMs in two stacks of two abutted RAMs, with a shared channel
   of 6 um
@@ -671,38 +750,47 @@ from west to east as follows:
 
 The RAM pins are on the left edge, so the west RAM of each pair is placed MY
 and the east RAM R0. Groups are 4 um apart. Keep-outs of 2 um surround each
-RAM, and the channels between RAMs carry soft placement blockages. The lanes,
-the bank arbiter and the crossbar's output registers lie in a strip along
-the north edge of the partition, lanes 0 to 3 from west to east under their
-pins. The index-interface registers lie along its south edge. The crossbar's
-512 bits run north over the RAMs on M5 to M7, and the refill's 256 bits run
-west on M6 from the east edge through one register stage midway. The RAMs
-block M1 to M4 only.
+RAM. The channels between RAMs carry blockages of 50% density in global
+placement, which are made soft before legalization (*Partition
+placement*). The lanes, the bank arbiter and the crossbar's output
+registers lie in the strip along the north edge of the partition, lanes 0 to
+3 from west to east. Registers that drive an output port, or are the only
+load of an input port, are held beside their pins in global placement. The
+crossbar's 512 bits run north over the RAMs on M5 to M7, and the refill's
+256 bits run west on M6 from the east edge through one register stage
+midway. The RAMs block M1 to M4 only.
 
 Clock tree
 ----------
 
 ``clk`` enters at the southwest corner. The top builds its tree from there to
-its registers, the context RAM and the partition's clock gate, which sits in
-the always-on strip below the partition clock pin. The partition builds the
-tree inside it from that pin. RAM clock pins hang on the register tree rather
-than on a separate macro tree. The top's registers are delayed to match the
-partition's insertion, so that skew over both levels stays within 80 ps. The
-L2 registers of the partition and the L3 registers of the index file are
-clocked within 20 ps of each other. Port budgets count from the mean clock
-arrival at the registers, so insertion delay is not part of any port budget,
-and registers on port paths are kept near the mean. Skew and insertion over
-both levels are measured flat by a project script.
+its registers, the context RAM and the partition's clock gate. The partition
+builds the tree inside it from its clock pin. RAM clock pins are taken off
+the net before the tree is built and joined to the leaf of the nearest
+ungated register afterwards, rather than given a macro tree. The top's
+registers are delayed to match the partition's insertion, so that skew over
+both levels stays within 80 ps. The L2 registers of the partition and the
+L3 registers of the index file are clocked within 20 ps of each other.
+
+Port budgets count from the mean clock arrival at the registers, so
+insertion delay is not part of any port budget. The constraints give every
+port delay through ``at_mean_arrival``, and the flow reads them again once
+the tree is built. What matters instead is that registers on port paths stay
+within the window around the mean arrival that the clocks check of
+``signoff`` allows, which it judges after the clock tree. Skew and
+insertion over both levels are measured flat by a project script.
 
 Power grid
 ----------
 
 VDD, VDD_PF and VSS each have bumps at a 50 um pitch over the whole die,
 staggered between the rails. The top's grid carries all three on M8 and M9
-straps and feeds VDD down to the top's rows through M1 to M7. The partition
-has a separate VDD_PF and VSS grid from the M1 and M2 rails through straps on
-M3 to M7, with M5 straps over the RAMs to reach their M4 supply pins. Its
-grid pins are on M7, and the top joins them from M8.
+straps at a 3.6 um pitch, so that every supply crosses the narrow north
+channel, and feeds VDD down to the top's rows through M1 to M7. Its M9
+straps are its supply pins, where the bumps land. The partition has a
+separate VDD_PF and VSS grid from the M1 and M2 rails through straps on M3
+to M7, with M5 straps over the RAMs to reach their M4 supply pins. Its grid
+pins are on M7, and the top joins them from M8.
 
 The RAM load is counted at 1.5 mW for each ``fakeram_256x128`` and 0.5 mW for
 each other RAM, 14.0 mW in the partition and 0.5 mW in the top. The kit's
@@ -720,50 +808,55 @@ Die and utilization
 
 The core gives 53% utilization of the standard cells of both levels and all
 thirteen RAMs. ``signoff`` counts the partition as one macro at the top, so
-the 53% is measured flat over both levels by a project script. The figures
-are estimates from 50,000 cells at about 0.18 um2 each after clock tree and
-repair, until the first synthesis fixes them.
+the 53% is measured flat over both levels by a project script. The top's
+floorplan derives the die from the synthesized cell area of both levels each
+time it runs, so the die follows ``SRQ_COUNT`` and the RTL.
 
-=============================  ===========  ====================================
-Item                           Area (um2)   Derivation
-=============================  ===========  ====================================
-Ring RAMs                      11,235.8     8 x 16.72 x 84.0
-Map RAMs                       1,404.5      4 x 8.36 x 42.0
-Context RAM                    361.2        16.72 x 21.6
-Standard cells (estimate)      9,000        50,000 x 0.18
-Core needed at 53%             41,512       (13,001.5 + 9,000) / 0.53
-Core at 3:2                    41,512       249.5 x 166.4 um
-Core chosen                    41,168       248 x 166 um, from the regions above
-=============================  ===========  ====================================
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+RAM area                       13,001.5 um2: 8 x 16.72 x 84.0 (ring),
+                               4 x 8.36 x 42.0 (map), 16.72 x 21.6 (context)
+Cell area at routing           1.25 times the synthesized area of both levels
+Core area                      (1.25 x cell area + RAM area) / 0.53
+Core margin ``m``              0.54 um
+Die height ``h``               ``(5m + sqrt(m^2 + 6 x core area)) / 3``,
+                               rounded to whole row pairs of 0.54 um
+Die width                      ``1.5 h``, a whole number of sites
+=============================  ==============================================
 
-The chosen core reads 53.4% on these estimates. The partition holds 12,640
-um2 of RAM and about 5,220 um2 of cells (29,000 cells) in 28,800 um2, 62%.
-The always-on area of 12,368 um2 holds the context RAM and about 3,780 um2 of
-cells (21,000 cells), 33%, which leaves room for the port buffers, the
-clamps and the delay that balances the top's clock against the partition's.
-The die adds the flow's boundary margin to the core and keeps the 3:2 ratio.
+The factor of 1.25 is the growth of cell area from synthesis to the routed
+design, from scan flops, port buffers and repair as measured at placement,
+with about 7% allowed for the clock tree and hold buffers, which are not yet
+built. It is an estimate. At ``SRQ_COUNT`` 64 the cells covered 9,917 um2
+and the die came to 269.73 x 179.82 um (*Synthesis and die size*). The
+placed runs so far used the die of the first synthesis, 272.97 x 181.98 um,
+and read 50.0% flat utilization at placement (run top-5, *Top placement*).
+The die at 48 is smaller and is derived the same way at the next floorplan
+of the top, which has not run yet.
 
-RAM row
-^^^^^^^
+Partition and RAM row
+^^^^^^^^^^^^^^^^^^^^^
+
+The partition does not follow the count. Its width is set by its RAM row.
 
 ==================  ===========  ==========================================
 Column              Width (um)   Derivation
 ==================  ===========  ==========================================
+Core margin         0.54         west edge
 Map RAMs            22.72        8.36 + 6 + 8.36, two stacks of 2 x 42.0 um
 Bank 0 to bank 3    4 x 41.44    16.72 + 8 + 16.72
-Gaps                4 x 4        between the five RAM groups
-Refill engine       35.52        the rest of 240
-Row                 240.00
+Gaps                5 x 4        after the map RAMs and after each bank
+Refill engine       30.47        to the core's east edge
+Core margin         0.54         east edge
+Partition           240.03       4,445 sites of 0.054 um
 ==================  ===========  ==========================================
 
-The stacked map RAMs are 84.0 um high, the height of a ring RAM, so one
-keep-out serves each stack. The refill column has about 33.5 x 84 um (2,816
-um2) outside the keep-out of bank 3, for about 1,800 um2 of refill engine
-cells, 64%. Each bank channel has 4 x 84 um (336 um2) outside the
-keep-outs, for about 160 um2 of bank logic and 80 um2 of hold buffers (five
-buffers on each of the 139 inputs of each RAM), 72% in all. The row and its
-keep-outs take 88 of the partition's 120 um, which leaves 32 um for the north
-and south strips.
+The height is the 84 um row, a south strip of 10 um from the partition edge
+for the index-interface registers and a north strip of about 25 um for the
+lanes, the arbiter and the crossbar's output registers, 119.88 um or 444
+rows. The stacked map RAMs are 84.0 um high, the height of a ring RAM, so
+one keep-out serves each stack.
 
 Clock
 ^^^^^
@@ -779,6 +872,9 @@ Limit                                                      350 ps
 
 The skew limit of 80 ps applies to all registers of both levels together.
 The top's registers are delayed to about 320 ps to match the partition's.
+The partition's trees so far reach a mean of 293 ps at the slow corner at
+best, over the 200 ps of this budget (*Partition clock tree and routing*),
+so the split is not yet met.
 
 IR drop
 ^^^^^^^
@@ -802,7 +898,8 @@ Grant budget
 
 The one-cycle grant runs from the L2 register in the partition through the
 clamp and the index file to the L3 register. The table counts its terms at
-the slow corner.
+the slow corner. The clock-to-output, clamp and latency figures are
+estimates until the clock trees of both levels are built.
 
 =================================================================  ======  =====
 Term                                                               ps      Left
@@ -819,7 +916,9 @@ Clock skew between L2 and L3                                       20      962
 
 About 880 ps remain for the index file's logic and wire. The stand-alone
 synthesis of ``index_file`` at the slow corner constrains the grant inputs
-to 700 ps, which keeps about 180 ps for placement and repair.
+to 700 ps, which keeps about 180 ps for placement and repair. It met that
+constraint with +165.6 ps of slack and no wire, at ``SRQ_COUNT`` 64 (*Index
+file grant path alone*).
 
 Boundary budgets
 ^^^^^^^^^^^^^^^^
@@ -856,25 +955,47 @@ from the mean clock arrival like all port budgets.
 At the top, the AXI outputs have 1,250 - 680 - 38 = 532 ps from the mean
 clock arrival. Less 120 ps of clock-to-output and 45 ps of clamp, about 367
 ps remain for wire, buffers and the 8 fF load, so the AXI output registers
-sit at the east edge of the partition. The L6 read path has about 890 ps for
-the crossbar and about 100 um of wire after the RAM's 218 ps access time
-with its 10% derate (an estimate, since the RAM has a typical view only),
-setup and the 5% derate.
+sit at the east edge of the partition. Because the budget counts from the
+mean arrival, it does not shrink as the insertion delay grows. On the
+synthesized netlist of both levels with an estimated tree of ``BUFx4``
+stages, timed in OpenSTA at the slow corner, the AXI output slack stayed at
++308.8 ps for mean insertions of 263, 419 and 575 ps, while a budget taken
+from the clock port lost about 1.05 ps for each ps of insertion.
+
+The L6 read path has about 890 ps for the crossbar and about 100 um of wire
+after the RAM's 218 ps access time with its 10% derate (an estimate, since
+the RAM has a typical view only), setup and the 5% derate.
 
 Protocol models
 ---------------
 
-The SRQ index protocol is model-checked in Murphi before the index file's
-RTL, at two SRQs and a small ring. One model covers the messages (doorbell,
-refill pick and acceptance, landing out of order across SRQs, grant, reads
-completing out of order, sleep, wake and BIST), with an unexpected message
-counted as an error. The other follows the index-file pipeline cycle by
-cycle, from pick to acceptance and from grant to read, with only the stalls
-and bypasses given in this manual. Both check that no WQE is lost, repeated,
+The SRQ index protocol is model-checked in Murphi at two SRQs and a small
+ring. One model covers the messages (doorbell, refill pick and acceptance,
+landing out of order across SRQs, grant, reads completing out of order,
+sleep, wake and BIST), with an unexpected message counted as an error. The
+other follows the index file and the partition cycle by cycle, from pick to
+acceptance and from grant to read. Both check that no WQE is lost, repeated,
 read before it lands or read after it is overwritten, that no doorbell is
-lost and that nothing deadlocks. ``make model`` runs them outside CI. What
-the models show, what their writer had to decide, and what each model
-leaves out are given in the chapter *Protocol models*.
+lost and that nothing deadlocks. ``make model`` runs them outside CI, and
+both pass, at 6,077,396 and 479,709 states. The models settled the rules below. For each of the first five, a
+variant of a model with the rule broken gives a counterexample.
+
+- The pick marks the SRQ outstanding in its own cycle.
+- A withdrawn offer clears the outstanding mark.
+- The trim ends a burst before the slot of every unread grant of its SRQ,
+  that is at most 31 past the oldest.
+- Clearing ENABLE or ERROR waits until the outstanding mark is clear.
+- Refill needs ``LANE_ENABLE``, so no context destroyed by a BIST is used.
+- The sleep and BIST drain waits until no SRQ is marked outstanding.
+
+The models also showed that the trim needs only the bank queue entries, and
+that a disable need not wait for unread grants, which the trim protects. The
+pipeline model evaluates the need bit from the current registers and the
+offer count from the registers of the cycle in which the offer register
+loads, while the RTL reads each a cycle earlier, and the model's need bit
+admits the case noted under Pick and offer. The trim argument above holds
+for either timing. What the models show, what their writer had to decide,
+and what each leaves out are given in *Carnallite-SRQ protocol models*.
 
 Verification
 ------------
@@ -882,20 +1003,42 @@ Verification
 The self-checking top-level testbench is written from this manual and
 *Carnallite-SRQ interface*. Its host memory model writes WQEs that encode
 their SRQ and index, so the scoreboard sees any WQE that is lost, repeated
-or delivered out of order. A transaction-level reference model of this
-manual feeds the scoreboard. The runs print these figures:
+or delivered out of order, and it fails any second burst in flight for one
+SRQ. A transaction-level reference model of this manual feeds the
+scoreboard. The runs print these figures. The measured values are from
+``signoff run signoff/srq_top.toml --only lock,design,bench`` at
+``SRQ_COUNT`` 48, in which all twelve runs pass.
 
-============================  =========  ======================================
-Figure                        Limit      Conditions
-============================  =========  ======================================
-``consume_latency_cycles``    at most 7  landed WQE, no contention
-``distinct_wqe_per_cycle``    at least   lanes on different banks, all landed,
-                              4.0        no refill
-``spread_wqe_per_cycle``      at least   SRQs spread evenly, refill streaming
-                              2.5
-``refill_wqe_per_cycle``      at least   bursts from odd PI and CI on each SRQ
-                              2.0
-============================  =========  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 46 14
 
-The runs, and the findings of the design review that each covers, are listed
-in *Carnallite-SRQ design review*.
+   * - Figure
+     - Limit
+     - Conditions
+     - Measured
+   * - ``consume_latency_cycles``
+     - at most 7
+     - landed WQE, no contention
+     - 6
+   * - ``distinct_wqe_per_cycle``
+     - at least 4.0
+     - lanes on different banks, all landed, no refill
+     - 4.000
+   * - ``spread_wqe_per_cycle``
+     - at least 2.5
+     - SRQs spread evenly, refill streaming, over 1,000 cycles that open 100
+       cycles after the lanes start on a full store with 200 more WQEs
+       posted on every SRQ
+     - 2.733
+   * - ``refill_wqe_per_cycle``
+     - at least 2.0
+     - over 2,000 cycles once every SRQ has made two bursts after starting
+       from odd PI and CI
+     - 2.000
+
+The spread window is limited to the store's contents plus what refill
+brings in meanwhile. After it the same run checks that each lane receives at
+least 95% of an even share of the refill-limited rate. The runs, and the
+findings of the design review that each covers, are listed in
+*Carnallite-SRQ design review*.
