@@ -72,6 +72,11 @@ name = "fakeram7_256x32"
 lib = "build/lib/fakeram7_256x32.lib"
 model = ["sim/fakeram7_256x32.v"]
 
+# the context ram lies in the always-on part of the bench; the bench needs only its model
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
