@@ -1355,6 +1355,7 @@ module srq_tb;
     for (int s = 0; s < 16; s += 5)
       check_srq_regs(s, 1);
     one_bank_rounds();
+    trim_rounds();
   endtask
 
   // Each lane reads its own four SRQs in turn, aligned so that every request of a round falls on one
@@ -1380,6 +1381,102 @@ module srq_tb;
     wait_refill_idle(20);
     for (int s = 0; s < 16; s += 5)
       check_srq_regs(s, 1);
+  endtask
+
+  // An offer that follows a grant must be trimmed while the granted read of q waits in its bank queue.
+  // Lane v holds four reads of the bank of q ahead of q, and lane v - 1, which is ahead of lane v in
+  // three of every four cycles of the rotation, keeps that bank busy, so q waits about 16 cycles
+  // while the host answers in one. The victim rests at FI = LI = q + 32 - room, and a burst from FI
+  // reaches the slot of q after room WQEs. With room 1 the SRQ waits at FI = q + 31 below PI and is
+  // offered as soon as q is granted; otherwise PI = FI until a doorbell follows q.
+  int trim_first;
+  int trim_bank;
+
+  task automatic trim_setup();
+    int ci;
+    trim_first = 16;
+    trim_bank = 0;
+
+    // watermark 1, so the group is fetched once and no refill write of it meets a case
+    for (int x = trim_first; x < trim_first + 32; x++) begin
+      ci = 64 + (4 - x % 4) % 4;
+      setup_ring(x, 3);
+      write_context(x);
+      srq_index(x, ci, ci);
+      setup_ring(x, 3);
+      srq_ctrl(x, 1, 1);
+      map_write(x, 1, x);
+      qp_of[x] = x;
+      void'(post(x, 40));
+    end
+    wait_refill_idle(30);
+  endtask
+
+  task automatic trim_case(int lane, int room, int victim);
+    int ahead;
+    int q;
+    int fi;
+    int x;
+    ahead = (lane + 3) % LANES;
+
+    // q odd, so the offer after the grant ends on slot q rather than one short of it
+    q = 16'h0400 + 32 * victim + 16 + ((trim_bank - victim) % 4 + 4) % 4;
+    fi = room == 1 ? q + 31 : q + 32 - room;
+    srq_ctrl(victim, 0, 32);
+    new_ring(victim, 2);
+    write_context(victim);
+    srq_index(victim, room == 1 ? q + 40 : fi, q);
+    setup_ring(victim, 2);
+    srq_ctrl(victim, 1, 32);
+    wait_refill_idle(30);
+    if ((q + victim) % 4 != trim_bank || (q & 1) == 0)
+      fail($sformatf("trim: index %0d of SRQ %0d is not an odd index on bank %0d", q, victim, trim_bank));
+    begin
+      logic [31:0] fetch;
+      ring_read(12'h103 + 4 * victim, fetch);
+      if (fetch != {16'(fi), 16'(fi)})
+        fail($sformatf("trim: SRQ %0d waits with FI %0d LI %0d, expected both at %0d", victim, fetch[31:16],
+                       fetch[15:0], fi & 16'hffff));
+    end
+    h_lat_min = 1;
+    h_lat_max = 1;
+    h_interleave = 0;
+
+    // every SRQ of the group is on the bank, and each is read once per case
+    for (int i = 4; i < 32; i++) begin
+      x = trim_first + i;
+      lane_queue[ahead].push_back('{qpn: x, exp_status: ST_OK, exp_abs: abs_ci(x)});
+    end
+    cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      x = trim_first + i;
+      lane_queue[lane].push_back('{qpn: x, exp_status: ST_OK, exp_abs: abs_ci(x)});
+    end
+    lane_queue[lane].push_back('{qpn: victim, exp_status: ST_OK, exp_abs: q});
+
+    // the doorbell follows q by one edge, so the count is read just after the grant of q
+    while (lane_queue[lane].size() > 0)
+      @(posedge clk);
+    if (room > 1)
+      void'(post(victim, 24));
+    wait_lanes_idle();
+    trim_bank = (trim_bank + 1) % 4;
+    drain(victim, 1);
+    wait_refill_idle(20);
+    check_srq_regs(victim, 1);
+  endtask
+
+  task automatic trim_rounds();
+    int rooms [$];
+    int lanes [$];
+    if (srq_count < 48)
+      return;
+    trim_setup();
+    lanes = '{1, 2, 3, 0, 1, 1, 1, 1, 1};
+    rooms = '{1, 1, 1, 1, 2, 3, 4, 5, 6};
+    foreach (rooms[i])
+      trim_case(lanes[i], rooms[i], 2 * (i % 8) + (trim_bank % 2 == 0 ? 1 : 0));
+    $display("trim: %0d cases, %0d bursts in all", rooms.size(), h_ar_total);
   endtask
 
   // limit events are armed on every stride-th SRQ while ev_ready is low, then taken back to back.
@@ -1819,6 +1916,16 @@ module srq_tb;
                      returned, returned > 0 ? ring_rx_q[0] : 64'd0));
     ring_rx_q.delete();
     ring_active = 0;
+
+    // rst_n low at a single edge while the lanes are enabled; the partition follows it, and no lane is
+    // ready after it, since LANE_ENABLE is 0 again
+    ring_expect(12'h001, 32'h0000_0001, "LANE_ENABLE before a one-edge rst_n");
+    @(posedge clk);
+    #0.29 rst_n = 0;
+    @(posedge clk);
+    #0.41 rst_n = 1;
+    cycles(40);
+    wait_awake();
 
     // a doorbell on the first edge after rst_n rises
     #0.29 rst_n = 0;
