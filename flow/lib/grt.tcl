@@ -1,0 +1,45 @@
+set corners {slow fast}
+source flow/lib/open.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/lib/report_corners.tcl
+source flow/lib/clock_tree.tcl
+read_db $out/6_1_cts.odb
+set ::clock_tree_built 1
+read_constraints
+source flow/lib/repair_constraints.tcl
+source flow/$level/clock.tcl
+source flow/$level/eco.tcl
+source flow/lib/routing.tcl
+
+# congestion is judged here: a run that overflows stops with its map
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_unrepaired
+report_corners grt_unrepaired
+
+# electrical, setup and hold repair on routed wires, then the moved cells are routed again
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 8
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+global_route -start_incremental
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repaired.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_stage grt
+report_corners grt
+
+# functional setup and hold, which decide whether detailed routing starts
+set summary [open $out/stages.csv]
+set fields [split [lindex [split [string trim [read $summary]] "\n"] end] ,]
+close $summary
+set judged [open $out/grt_judgement.txt w]
+puts $judged "[lindex $fields 4] [lindex $fields 5]"
+close $judged
+report_clock_tree grt
+write_db $out/6_2_grt.odb

@@ -1,0 +1,4 @@
+# Setup from scan_en and test_mode is left out of repair. Both are held in the functional modes and
+# shift runs at 10 ns, so no mode times them at the functional period, while hold on shift paths
+# is still repaired.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

@@ -1,0 +1,6 @@
+# hold margin kept inside the partition, since flat timing reads 4 to 6 ps worse than the block alone
+set hold_margin_ps 10
+
+# detailed routing starts only above these functional setup and hold slacks at global route
+set route_setup_floor_ps -60
+set route_hold_floor_ps -15
