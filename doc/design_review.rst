@@ -34,7 +34,9 @@ need the clock trees, routing or the final netlist, and have not run.
        oldest unread entry of its SRQ in every bank queue. The offer count
        keeps the burst below the CI it read plus 32, which covers later
        grants.
-     - ``test=fasthost``, both protocol models (``pipeline_no_trim`` gives
+     - ``test=fasthost`` (nine directed cases hold an older read behind a
+       streamed bank while a one-cycle host refills the SRQ, and fail with
+       the trim removed), both protocol models (``pipeline_no_trim`` gives
        the counterexample)
      - fixed, passes
    * - R2
