@@ -53,8 +53,8 @@ set ring_rams [lsort -dictionary [lmap inst [$block getInsts] {
 
 # Map rams of lanes 0 and 1 west, lanes 2 and 3 east, pins facing the shared channel. The lower ram's
 # top pin lies 30 nm under its upper edge, and its M4 wire broke spacing to an abutted upper ram, so the
-# two stand clear of both keep-outs.
-set stack_gap [expr {2 * $ram_halo}]
+# two stand clear of both keep-outs. One placement grid step more keeps the snapped gap at 4 um.
+set stack_gap [expr {2 * $ram_halo + 0.048}]
 set x $margin
 foreach {lower upper} $map_rams orient {MY R0} {
   place_macro -macro_name $lower -location [list $x $south_strip] -orientation $orient

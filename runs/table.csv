@@ -1,0 +1,26 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,functional_wns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,record
+pf-1 no fanout limit,srq_pf,gpl,-989.5,-1615348,,-9.9,,,24649,3525.4,srq_pf_place.rst
+pf-2 fanout limit 24,srq_pf,gpl,-435.9,-248355,,-10.2,,,25323,3474.3,srq_pf_place.rst
+pf-2 fanout limit 24,srq_pf,place,-262.9,-152773,,7.2,,,26566,3583.8,srq_pf_place.rst
+pf-3 RTL of 16:50 soft blockages,srq_pf,place,-72.1,-698,,8.0,,,26799,3599.6,srq_pf_place.rst
+pf-4 partial blockages,srq_pf,place,failed DPL-0036,,,,,,,,srq_pf_place.rst
+pf-5 partial then soft,srq_pf,place,-78.1,-873,,7.3,,,26716,3579.9,srq_pf_place.rst
+pf-6 pins after gpl and chains,srq_pf,place,-57.6,-1128,,10.0,,,26901,3621.7,srq_pf_place.rst
+pf-7 final RTL,srq_pf,place,-54.5,-1411,-54.5,9.6,,,26816,3613.3,srq_pf_place.rst
+pf-8 port registers at pins,srq_pf,gpl,-295.2,-272412,,-8.4,0.100,,25389,3476.6,srq_pf_place.rst
+pf-8 port registers at pins,srq_pf,place,-175.5,-22868,-52.5,9.3,,,26756,3608.5,srq_pf_place.rst
+top-1 async inputs unconstrained,srq_top,floorplan,failed check_setup,,,,,,,,ci_checks.rst
+top-2 M8 pitch 10.8,srq_top,pdn,failed PDN-0179,,,,,,,,srq_top_place.rst
+top-3 no supply pins,srq_top,pdn,failed PSM-0025,,,,,,,,srq_top_place.rst
+top-4 first complete,srq_top,gpl,-497.5,-812350,,11.2,,,58077,7540.7,srq_top_place.rst
+top-4 first complete,srq_top,place,-168.5,-112444,,19.7,,,59264,7663.9,srq_top_place.rst
+top-5 final RTL port registers,srq_top,gpl,-251.6,-206009,,-0.1,0.099,,59128,7646.6,srq_top_place.rst
+top-5 final RTL port registers,srq_top,place,-119.4,-916,-73.6,17.3,,,60252,7749.5,srq_top_place.rst
+pf-9 lvt clock buffers,srq_pf,cts,stopped in hold repair,,,-104.8,,,,,srq_pf_route.rst
+pf-10 slvt tree clusters 12,srq_pf,cts,-25.3,-134.3,-25.3,-31.3,,,32861,4200.1,srq_pf_route.rst
+pf-10 slvt tree clusters 12,srq_pf,grt,-63.0,-1683.6,-63.0,-0.5,0,,34591,4328.2,srq_pf_route.rst
+pf-11 later rtl port registers early,srq_pf,cts,-18.8,-69.5,-18.8,-145.6,,,36251,4472.8,srq_pf_route.rst
+pf-12 tree not obstruction aware,srq_pf,cts,-9.3,-69.0,-9.3,-100.2,,,34974,4379.5,srq_pf_route.rst
+pf-13 srq_count 48 rtl of 0dc8f6a,srq_pf,place,-14.5,-111,-14.5,9.2,,,26306,3609.4,srq48_place.rst
+top-6 srq_count 48 rtl of 0dc8f6a,srq_top,gpl,-354.0,-162131,-200.1,8.3,,,44996,5845.3,srq48_place.rst
+top-6 srq_count 48 rtl of 0dc8f6a,srq_top,place,-88.8,-1312,-29.6,24.5,,,46148,5954.9,srq48_place.rst

@@ -14,9 +14,9 @@ configuration ring node, power controller, clamps). It holds 48 SRQs
 
 ![srq_top after placement](runs/srq_top_placed.png)
 
-The picture is the top after detailed placement, with the partition as a
-macro in the north and east and the index file filling the south and west
-strips.
+The picture is the top after detailed placement (run top-6 in
+`runs/table.csv`), with the partition as a macro in the north and east and
+the index file filling the south and west strips.
 
 ## Status
 
@@ -45,11 +45,11 @@ judge.
 | Line and branch coverage | at least 90% | 99.8% and 99.3% | `--only coverage`, srq_top |
 | Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | `--only mutants` |
 | Grant path of the index file alone | 700 ps budget | +194.8 ps slack, no wire | runs/index_file_r6.rst |
-| Setup at placement, srq_pf | 1.25 ns | WNS -26.3 ps, hold +9.2 ps | place, runs/table.csv |
-| Setup at placement, srq_top | 1.25 ns | TOP_PLACE | place, runs/table.csv |
-| SLVT share of cells | at most 35% | 22.5% (partition) | place |
+| Setup at placement, srq_pf | 1.25 ns | WNS -14.5 ps, hold +9.2 ps | place, run pf-13 |
+| Setup at placement, srq_top | 1.25 ns | functional WNS -29.6 ps, hold +24.5 ps | place, run top-6 |
+| SLVT share of cells | at most 35% | 22.8% (partition), 17.3% (top) | place, runs pf-13 and top-6 |
 | Flat utilization | 53% | 49.7% after placement of the partition | `make test`, floorplan check |
-| Placed cells | about 50,000 | 66,880 synthesized at `SRQ_COUNT` 48 | runs/synthesis.rst |
+| Placed cells | about 50,000 | 72,454 (26,306 and 46,148) at `SRQ_COUNT` 48 | runs pf-13 and top-6 |
 | Clock insertion and skew | 350 ps and 80 ps | partition alone 176 to 379 ps, not yet both levels | runs/srq_pf_route.rst |
 | Static IR drop | 3% per rail at 1.25 times the peak | not run | |
 | Power-down simulation on the final netlist | no unknown, no lost doorbell | not run | |
