@@ -72,3 +72,96 @@ AXI read data pins and their registers meet, and each is one track short in
 the horizontal direction. The platform reserves 25% of every layer for the
 detailed router, while M5 to M7 were less than 20% used. The reserve is now
 15% on M4 to M7 and stays at 25% on M2 and M3.
+
+The run after that change routed globally without overflow (20.0% of the
+resources used, M7 under 2%), and repair at global route left::
+
+    corner summary (design,stage,corner,setup wns ps,hold wns ps): srq_pf,grt,slow,-53.0,21.3
+    corner summary (design,stage,corner,setup wns ps,hold wns ps): srq_pf,grt,fast,11.8,-2.8
+
+Detailed routing starts only when the functional setup slack at global route
+is above -60 ps and the hold slack above -15 ps (``flow/srq_pf/eco.tcl``).
+
+Detailed route
+--------------
+
+The first detailed route converged to two markers and kept them through all
+its iterations::
+
+    violation type: Metal Spacing
+        srcs: net:map_srq\[6\] inst:g_lane\[0\].u_map/u_ram.u_macro
+        bbox = (8.8760, 52.0320) - (8.9000, 52.0800) on Layer M4
+
+Both lay at the top of the lower map RAM of a stack, where the RAM's highest
+pin is 30 nm below its edge and its M4 wire ran against the M4 of the upper
+RAM abutted on it. The stacked map RAMs now stand 4 um apart, clear of both
+keep-outs, so the map column is 88 um high against the 84 um of the banks.
+The next route ended with no marker (12,134 after the first pass, then
+2,883, 2,191, 19 and 0) in 22 minutes on 8 threads::
+
+    route: 0 violations left by the router
+
+Fill, extraction and views
+--------------------------
+
+After the route, ``flow/lib/final.tcl`` checks antennas (the kit has no
+antenna rules, so the check finds nothing by construction), fills every free
+site with ``FILLER`` and ``FILLERxp5`` cells of all three flavours, writes
+``6_final.odb``, the DEF and the netlists, extracts parasitics with the
+platform's ``rcx_patterns.rules`` and times both corners on that SPEF. The
+filler placement stopped once with ``[ERROR DPL-0050] No fillers found for
+RVTN`` while only LVT fillers were given. ``flow/lib/views.tcl`` then writes
+the slow, typical and fast timing models in a session each, from an SDC
+without ``set_driving_cell``, measures the registers' insertion in each, and
+writes the abstract in the typical session. ``flow/lib/gds.tcl`` streams
+``6_final.gds`` with the platform's layer map, cells as instances, with the
+RAMs as black boxes.
+
+======================  ==========  ==========  ==========  ==========
+Stage                   Setup slow  Hold slow   Setup fast  Hold fast
+======================  ==========  ==========  ==========  ==========
+after the tree          -15.2       +26.4       +41.2       +7.1
+global route, repaired  -53.0       +21.3       +11.8       -2.8
+routed, extracted       -57.2       +13.5       +10.0       -1.5
+======================  ==========  ==========  ==========  ==========
+
+Slacks are in ps with the flow SDC, functional paths only (setup from
+``scan_en`` and ``test_mode`` is not timed in the flow). All 20 failing
+setup endpoints at the end are index-interface outputs, whose registers must
+reach the pin within 12% of the cycle::
+
+    ix_accept_count[5] (output)           386.52  433.97  -47.46 (VIOLATED)
+    ix_land_srq[5] (output)               386.52  424.36  -37.84 (VIOLATED)
+
+A path from such a register is an ``SDFHx1`` clock to ``QN`` (about 77 ps at
+the slow corner), the inverter that the ``QN``-only scan flop needs (23 ps)
+and the port buffer (27 ps). That is 127 ps against the 112 ps that 12% of
+the cycle leaves after the 38 ps of uncertainty, before any lateness of the
+register's clock against the mean. The flow cannot close these paths: the
+registers must hold inverted data so that ``QN`` drives the pin, or the
+budget must grow.
+
+The six failing hold endpoints at the fast corner are scan shift paths and
+one ring RAM data input, the worst at -1.5 ps.
+
+================  ==========  ==========  ==========  ==========
+Clock, from pin   Least (ps)  Mean (ps)   Most (ps)   Spread
+================  ==========  ==========  ==========  ==========
+slow, views       208.0       249.2       338.5       130.5
+typical, views    165.4       195.6       272.6       107.2
+fast, views       141.9       166.2       237.1       95.2
+================  ==========  ==========  ==========  ==========
+
+The insertion exceeds the partition's share of 200 ps at the slow corner and
+the spread exceeds 80 ps at every corner. The spread comes from a tail of
+about 50 registers in the bank channels and the refill engine behind long
+leaf wires; most registers lie within 60 ps.
+
+Stage times on 8 threads: floorplan 8 s, power grid 38 s, scan 8 s, global
+placement 131 s, detailed placement 33 s, tree and repair 165 s, global
+route and repair 381 s, detailed route 1,315 s, fill and extraction 118 s,
+views 130 s, GDS 18 s. The routed design has 35,253 cells before fill
+(4,377 um2, 19.3% SLVT).
+
+Not checked here: DRC and LVS of the GDS (``signoff``), IR drop, and flat
+timing with the top.

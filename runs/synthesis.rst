@@ -129,7 +129,8 @@ the refill engine, whose column keeps the remaining 31.5 um. That is
 240.03 um (4,445 sites). The height is the 84 um RAM row, a 10 um strip on
 the south edge for the index interface and about 25 um on the north edge for
 the lanes, the arbiter and the crossbar's output registers: 119.88 um
-(444 rows).
+(444 rows). The two RAMs of a map stack stand 4 um apart, so the stacks
+reach 4 um into the north strip.
 
 At the top the partition lies in the northeast with a 6 um channel to the
 north edge and an 8 um channel to the east edge. The top's logic fills the

@@ -21,6 +21,16 @@ pf-10 slvt tree clusters 12,srq_pf,cts,-25.3,-134.3,-25.3,-31.3,,,32861,4200.1,s
 pf-10 slvt tree clusters 12,srq_pf,grt,-63.0,-1683.6,-63.0,-0.5,0,,34591,4328.2,srq_pf_route.rst
 pf-11 later rtl port registers early,srq_pf,cts,-18.8,-69.5,-18.8,-145.6,,,36251,4472.8,srq_pf_route.rst
 pf-12 tree not obstruction aware,srq_pf,cts,-9.3,-69.0,-9.3,-100.2,,,34974,4379.5,srq_pf_route.rst
-pf-13 srq_count 48 rtl of 0dc8f6a,srq_pf,place,-14.5,-111,-14.5,9.2,,,26306,3609.4,srq48_place.rst
-top-6 srq_count 48 rtl of 0dc8f6a,srq_top,gpl,-354.0,-162131,-200.1,8.3,,,44996,5845.3,srq48_place.rst
-top-6 srq_count 48 rtl of 0dc8f6a,srq_top,place,-88.8,-1312,-29.6,24.5,,,46148,5954.9,srq48_place.rst
+pf-16 srq_count 48 rtl of 0dc8f6a,srq_pf,place,-14.5,-111,-14.5,9.2,,,26306,3609.4,srq48_place.rst
+top-9 srq_count 48 rtl of 0dc8f6a,srq_top,gpl,-354.0,-162131,-200.1,8.3,,,44996,5845.3,srq48_place.rst
+top-9 srq_count 48 rtl of 0dc8f6a,srq_top,place,-88.8,-1312,-29.6,24.5,,,46148,5954.9,srq48_place.rst
+pf-13 grt after tree not obstruction aware,srq_pf,grt,failed GRT-0116,,,,16,,33500,4245.7,srq_pf_route.rst
+pf-14 reserve 15% on M4 to M7,srq_pf,grt,-43.2,-444.8,-43.2,-0.6,0,,33995,4282.2,srq_pf_route.rst
+pf-14 reserve 15% on M4 to M7,srq_pf,route,failed DPL-0050 after routing,,,,0,2,,,srq_pf_route.rst
+pf-15 map stacks apart,srq_pf,cts,-15.2,-62.0,-15.2,7.1,,,34087,4289.6,srq_pf_route.rst
+pf-15 map stacks apart,srq_pf,grt,-53.0,-1336.4,-53.0,-2.8,0,,35253,4376.7,srq_pf_route.rst
+pf-15 map stacks apart,srq_pf,final,-57.2,-1584.0,-57.2,-1.5,0,0,35253,4376.7,srq_pf_route.rst
+top-6 trial gate unbuffered,srq_top,cts,stopped in clock balance,,,,,,,,srq_top_route.rst
+top-7 trial branch shared,srq_top,cts,stopped in clock balance,,,,,,,,srq_top_route.rst
+top-8 trial balanced,srq_top,place,-185.4,-25337.6,-125.7,25.4,,,46178,6004.5,srq_top_route.rst
+top-8 trial balanced,srq_top,cts,-253.0,-253.0,-253.0,3.6,,,51071,6521.9,srq_top_route.rst

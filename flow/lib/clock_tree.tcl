@@ -91,9 +91,28 @@ proc block_insertion {} {
   return $found
 }
 
+# the net nearest the gate where other branches leave the gate's path, and the path's pin on it
+proc gate_branch {gate} {
+  set iterm [$gate findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && $other ne $iterm} {
+        return [list $net $iterm]
+      }
+    }
+    set iterm [[clock_driver $iterm] findITerm A]
+  }
+  error "no branch on the clock path of [$gate getName]"
+}
+
 # Delay the top's registers, or the partition's gate, until the partition's registers and the top's
 # meet at the slow corner. The tree builder cannot see the partition's internal insertion behind its gate.
-proc balance_block_clock {block root gate} {
+proc balance_block_clock {block gate} {
+  # the tree was built without the gate, so its long net to the partition's pin gets repeaters here
+  repair_clock_nets -max_wire_length 40
+  estimate_parasitics -placement
+
   set internal [block_insertion]
   set buffer_master [lindex $::clock_buffers 0]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -107,15 +126,21 @@ proc balance_block_clock {block root gate} {
     if {abs($gap) < 8.0} {
       return
     }
-    set loads {}
-    foreach iterm [$root getITerms] {
-      if {[$iterm isInputSignal] && ([$iterm getInst] eq $gate) == ($gap < 0)} {
-        lappend loads $iterm
+    if {$gap > 0} {
+      lassign [gate_branch $gate] net path
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $path} {
+          lappend loads $iterm
+        }
       }
+    } else {
+      set net [[$gate findITerm CLK] getNet]
+      set loads [list [$gate findITerm CLK]]
     }
     lassign [[[lindex $loads 0] getInst] getLocation] x y
     set loads [lmap iterm $loads { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -net [$root getName] -load_pins $loads -buffer_cell $buffer_master \
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $buffer_master \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_balance_$step
     estimate_parasitics -placement
   }
@@ -148,50 +173,4 @@ proc report_clock_tree {stage} {
   }
   close $summary
   close $report
-}
-
-# Registers that the tree left late, behind overloaded leaves, move to a nearby leaf that is
-# on time, at most three to a leaf.
-proc rehang_late {root late_ps reach_um} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set block [ord::get_db_block]
-  set mean [lindex [dict get [register_latencies] clk slow] 1]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {[tree_root $net] ne $root} continue
-    set arrival [dict get [pin_arrival [$inst getName]/Y clk] slow]
-    if {$arrival > $mean - 40.0 && $arrival < $mean - 10.0} {
-      lappend leaves [list $inst $net]
-    }
-  }
-  set moved 0
-  set added {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    if {[dict get $corners slow] * 1e12 < $mean + $late_ps} continue
-    set flop [$block findInst [sta::get_full_name [$pin instance]]]
-    if {$flop eq "NULL"} continue
-    set clock_pin [$flop findITerm CLK]
-    if {[tree_root [$clock_pin getNet]] ne $root} continue
-    lassign [$flop getLocation] x y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-      lassign $leaf inst net
-      if {[dict exists $added $net] && [dict get $added $net] >= 3} continue
-      lassign [$inst getLocation] lx ly
-      set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
-      if {$distance <= $reach_um && ($best eq "" || $distance < $best_distance)} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} continue
-    $clock_pin disconnect
-    $clock_pin connect $best
-    dict incr added $best
-    incr moved
-  }
-  puts [format "clock: %d late registers moved to leaves on time (mean %.1f ps)" $moved $mean]
 }

@@ -54,10 +54,8 @@ read_constraints
 source flow/lib/repair_constraints.tcl
 source flow/$level/clock.tcl
 estimate_parasitics -placement
-rehang_late [$block findNet clk] 40.0 30.0
-estimate_parasitics -placement
 if {$balance_block ne ""} {
-  balance_block_clock $balance_block $block_root $block_gate
+  balance_block_clock $balance_block $block_gate
   detailed_placement
   estimate_parasitics -placement
 }

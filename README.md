@@ -14,7 +14,7 @@ configuration ring node, power controller, clamps). It holds 48 SRQs
 
 ![srq_top after placement](runs/srq_top_placed.png)
 
-The picture is the top after detailed placement (run top-6 in
+The picture is the top after detailed placement (run top-9 in
 `runs/table.csv`), with the partition as a macro in the north and east and
 the index file filling the south and west strips.
 
@@ -22,10 +22,12 @@ the index file filling the south and west strips.
 
 The design is not signed off. The RTL, the testbench, the protocol models,
 the constraints of every mode and the flow through placement exist for both
-levels at full size, and the partition also has its clock tree and global
-route. Detailed routing, GDS, the full `signoff run`, the power-down
-simulation and the IR maps come next, so every layout, timing and decks
-check of `signoff` is still open. Open items stand in `signoff/pending`.
+levels at full size. The partition has also been taken through its clock
+tree, routing (no router violation, no antenna fault) and GDS in run pf-15,
+with 57 ps of setup still missing at the slow corner; the top has been
+placed but not routed. The full `signoff run`, the power-down simulation and
+the IR maps come next, so every layout, timing and decks check of `signoff`
+is still open. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,12 +47,13 @@ judge.
 | Line and branch coverage | at least 90% | 99.8% and 99.3% | `--only coverage`, srq_top |
 | Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | `--only mutants` |
 | Grant path of the index file alone | 700 ps budget | +194.8 ps slack, no wire | runs/index_file_r6.rst |
-| Setup at placement, srq_pf | 1.25 ns | WNS -14.5 ps, hold +9.2 ps | place, run pf-13 |
-| Setup at placement, srq_top | 1.25 ns | functional WNS -29.6 ps, hold +24.5 ps | place, run top-6 |
-| SLVT share of cells | at most 35% | 22.8% (partition), 17.3% (top) | place, runs pf-13 and top-6 |
+| Setup at placement, srq_pf | 1.25 ns | WNS -14.5 ps, hold +9.2 ps | place, run pf-16 |
+| Setup at placement, srq_top | 1.25 ns | functional WNS -29.6 ps, hold +24.5 ps | place, run top-9 |
+| SLVT share of cells | at most 35% | 22.8% (partition), 17.3% (top) | place, runs pf-16 and top-9 |
 | Flat utilization | 53% | 49.7% after placement of the partition | `make test`, floorplan check |
-| Placed cells | about 50,000 | 72,454 (26,306 and 46,148) at `SRQ_COUNT` 48 | runs pf-13 and top-6 |
-| Clock insertion and skew | 350 ps and 80 ps | partition alone 176 to 379 ps, not yet both levels | runs/srq_pf_route.rst |
+| Placed cells | about 50,000 | 72,454 (26,306 and 46,148) at `SRQ_COUNT` 48 | runs pf-16 and top-9 |
+| Clock insertion and skew | 350 ps and 80 ps | partition alone 208 to 338 ps at SS; the top's trial tree about 790 ps | runs pf-15 and top-8 |
+| Setup and hold after routing, srq_pf | 1.25 ns | setup -57.2 ps (SS), hold -1.5 ps (FF) | run pf-15, flow's own extraction |
 | Static IR drop | 3% per rail at 1.25 times the peak | not run | |
 | Power-down simulation on the final netlist | no unknown, no lost doorbell | not run | |
 | Memory BIST on the final netlist | passes | not run (passes on RTL, `test=bist`) | |
