@@ -42,12 +42,20 @@ The top's worst functional path is the partition reset::
 
 The partition's model asks for its ``rst_n`` 527 ps before the edge,
 because the reset fans out to every partition register behind a buffer
-tree. The top drives the pin through two gates after the reset
-synchronizer. A register in ``power_ctrl`` placed beside the pin would give
-the partition the whole cycle; that is left for the next RTL change.
+tree. The path runs through the test-mode bypass of the reset synchronizer
+and the test-mode select in ``power_ctrl``
+(``pf_rst_n = test_mode ? rst_n : release_q``). The flow SDC leaves
+``test_mode`` free so that repair also sees the shift paths, and so times
+this path at the core period. In every sign-off mode ``test_mode`` is held
+by case analysis: at 0 in ``func``, ``pf_off`` and ``mbist``, where the pin is
+driven by the register ``release_q`` alone, and at 1 in ``shift``, which
+runs at 10 ns. The path is therefore not a functional one, and the report's
+filter, which drops only paths that start at ``test_mode``, let it through.
 
-The index file's request inputs are next, ending at ``c_consumer`` and the
-L3 slot registers with +22 to +36 ps.
+Without that path the worst functional slack at the top is +21.9 ps, on the
+index file's shared read port (from ``u_config/request_address`` into
+``c_consumer``), followed by the L3 slot
+registers at +36 ps.
 
 Placed cells over both levels are 72,454 against about 50,000 planned (see
 the synthesis record).

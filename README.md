@@ -48,7 +48,7 @@ judge.
 | Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | `--only mutants` |
 | Grant path of the index file alone | 700 ps budget | +194.8 ps slack, no wire | runs/index_file_r6.rst |
 | Setup at placement, srq_pf | 1.25 ns | WNS -14.5 ps, hold +9.2 ps | place, run pf-16 |
-| Setup at placement, srq_top | 1.25 ns | functional WNS -29.6 ps, hold +24.5 ps | place, run top-9 |
+| Setup at placement, srq_top | 1.25 ns | functional WNS +21.9 ps (-29.6 ps on the test-mode reset bypass, which no mode times at 1.25 ns), hold +24.5 ps | place, run top-9 |
 | SLVT share of cells | at most 35% | 22.8% (partition), 17.3% (top) | place, runs pf-16 and top-9 |
 | Flat utilization | 53% | 49.7% after placement of the partition | `make test`, floorplan check |
 | Placed cells | about 50,000 | 72,454 (26,306 and 46,148) at `SRQ_COUNT` 48 | runs pf-16 and top-9 |
