@@ -13,10 +13,10 @@ Fault planted                  Check that ran                                Res
 =============================  ============================================  =========================================================
 extra ``set_input_delay`` on   ``check_constraints`` after ``read_sdc``      ``[WARNING STA-0366] port 'lane9_req_valid' not found.``
 ``lane9_req_valid``                                                          then ``1 constraint objects ... match nothing``, exit 1
-first ring RAM moved 5 um      ``check_macros``                              ``illegal macro placement: g_bank[0].u_bank/g_ram[0]...
-east onto its neighbour                                                      overlaps g_bank[0].u_bank/g_ram[1]...``, exit 1
-``VDD`` of lane 0's map RAM    ``check_supplies``                            ``1 unconnected supply pins, first
-disconnected after the grid                                                  {g_lane[0].u_map/u_ram.u_macro/VDD}``, exit 1
+first ring RAM moved 5 um      ``check_macros``                              ``illegal macro placement: g_bank[0].u_bank/g_ram[0]...``
+east onto its neighbour                                                      ``overlaps g_bank[0].u_bank/g_ram[1]...``, exit 1
+``VDD`` of lane 0's map RAM    ``check_supplies``                            ``1 unconnected supply pins, first``
+disconnected after the grid                                                  ``{g_lane[0].u_map/u_ram.u_macro/VDD}``, exit 1
 =============================  ============================================  =========================================================
 
 The unconstrained case was met for real rather than planted. The top's first
@@ -38,3 +38,16 @@ SDC under ``build/`` that sources the committed file and adds
 ``set_input_delay 0`` on the three ports (``rst_n`` and ``pm_sleep_req`` on
 ``clk``, ``ring_rst_n`` on ``ring_clk``). Top figures in the other records
 rest on that scratch SDC.
+
+Continuous integration on a clean clone
+---------------------------------------
+
+``bash .ci/run`` ran on a fresh clone of commit e9bd478 with an empty
+``HOME`` and no build folder, beside other work on the machine. It took
+about 20 minutes and ended with ``11 passed, 0 failed``. The partition's
+function checks took 88 s for the bench and 426 s for the mutants, the top's
+100 s and 521 s, both beside the flow. The floorplan check passed on the
+partition after detailed placement and the top after its floorplan, and
+failed as it must on the planted RAM orientation and pin side. The top's
+scan chains are stitched only at its global placement, which this check
+does not reach, so it prints them as not checked.

@@ -42,7 +42,7 @@ context_store      584     26      58.8       1
 pf_clamp           732     0       90.0
 power_ctrl         378     64      47.2
 ao_mbist           265     16      28.1
-resets, gate, glue 28      4       3.4
+reset and gate     28      4       3.4
 **srq_top**        55,289  5,629   6,788.9    1
 **both levels**    79,307  9,792   9,848.8    13
 =================  ======  ======  =========  ======
