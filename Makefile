@@ -7,7 +7,7 @@ THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all test signoff-early signoff-function clean
+.PHONY: all test signoff clean
 
 all: test
 
@@ -16,6 +16,10 @@ all: test
 # checks run on every landing
 test:
 	bash scripts/ci_checks.sh
+
+# every level from a clean checkout to GDS, signoff at both levels and the project's own checks
+signoff:
+	bash scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -26,7 +26,8 @@ define flow_run
 	@touch $@
 endef
 
-# level, short name, stages after synthesis, and the floorplan's extra hash input and prerequisite
+# level, short name, stages after synthesis, the floorplan's extra hash input and prerequisite, the
+# stream's prerequisite and extra hash input, and the clock tree's extra script
 define flow_level
 $(2)_sdc := constraints/$(1)/flow.sdc
 $(2)_sdc_files := $$(sort $$(wildcard constraints/$(1)/*.sdc))
@@ -36,11 +37,12 @@ $(2)_pdn_hash := $$(call flow_hash,flow/lib/pdn.tcl,$$($(2)_floorplan_hash))
 $(2)_scan_hash := $$(call flow_hash,flow/lib/scan.tcl,$$($(2)_pdn_hash))
 $(2)_gpl_hash := $$(call flow_hash,flow/lib/place_global.tcl flow/lib/port_registers.tcl flow/lib/stitch.tcl flow/lib/report.tcl flow/lib/image.py,$$($(2)_scan_hash))
 $(2)_place_hash := $$(call flow_hash,flow/lib/place_detail.tcl,$$($(2)_gpl_hash))
-$(2)_cts_hash := $$(call flow_hash,flow/lib/cts.tcl flow/lib/repair_constraints.tcl flow/lib/clock_tree.tcl flow/lib/report_corners.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$$($(2)_place_hash))
-$(2)_grt_hash := $$(call flow_hash,flow/lib/grt.tcl flow/lib/routing.tcl,$$($(2)_cts_hash))
+$(2)_cts_hash := $$(call flow_hash,flow/lib/cts.tcl flow/lib/repair_constraints.tcl flow/lib/clock_tree.tcl $(8) flow/lib/report_corners.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$$($(2)_place_hash))
+$(2)_grt_hash := $$(call flow_hash,flow/lib/grt.tcl flow/lib/routing.tcl $$(wildcard flow/$(1)/routing.tcl),$$($(2)_cts_hash))
 $(2)_route_hash := $$(call flow_hash,flow/lib/route.tcl,$$($(2)_grt_hash))
-$(2)_final_hash := $$(call flow_hash,flow/lib/final.tcl,$$($(2)_route_hash))
-$(2)_gds_hash := $$(call flow_hash,flow/lib/gds.tcl flow/lib/stream.py flow/lib/picture.py,$$($(2)_final_hash) $(4))
+$(2)_eco_hash := $$(call flow_hash,flow/lib/eco_route.tcl,$$($(2)_route_hash))
+$(2)_final_hash := $$(call flow_hash,flow/lib/final.tcl,$$($(2)_eco_hash))
+$(2)_gds_hash := $$(call flow_hash,flow/lib/gds.tcl flow/lib/stream.py flow/lib/picture.py,$$($(2)_final_hash) $(7))
 $(2)_stamps := $(FLOW_BUILD)/$(1)/stamps
 
 $$($(2)_stamps)/synth.$$($(2)_synth_hash):
@@ -70,13 +72,16 @@ $$($(2)_stamps)/grt.$$($(2)_grt_hash): | $$($(2)_stamps)/cts.$$($(2)_cts_hash)
 $$($(2)_stamps)/route.$$($(2)_route_hash): | $$($(2)_stamps)/grt.$$($(2)_grt_hash)
 	$$(call flow_run,$(1),route,$(OPENROAD) -no_init -exit,flow/lib/route.tcl,$$($(2)_sdc),$$(wordlist 8,99,$(3)))
 
-$$($(2)_stamps)/final.$$($(2)_final_hash): | $$($(2)_stamps)/route.$$($(2)_route_hash)
-	$$(call flow_run,$(1),final,$(OPENROAD) -no_init -exit,flow/lib/final.tcl,$$($(2)_sdc),$$(wordlist 9,99,$(3)))
+$$($(2)_stamps)/eco.$$($(2)_eco_hash): | $$($(2)_stamps)/route.$$($(2)_route_hash)
+	$$(call flow_run,$(1),eco,$(OPENROAD) -no_init -exit,flow/lib/eco_route.tcl,$$($(2)_sdc),$$(wordlist 9,99,$(3)))
+
+$$($(2)_stamps)/final.$$($(2)_final_hash): | $$($(2)_stamps)/eco.$$($(2)_eco_hash)
+	$$(call flow_run,$(1),final,$(OPENROAD) -no_init -exit,flow/lib/final.tcl,$$($(2)_sdc),$$(wordlist 10,99,$(3)))
 
 $$($(2)_stamps)/gds.$$($(2)_gds_hash): | $$($(2)_stamps)/final.$$($(2)_final_hash) $(6)
 	$$(call flow_run,$(1),gds,$(OPENROAD) -no_init -exit,flow/lib/gds.tcl,,gds)
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-gpl $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-gds
+.PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-gpl $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-gds
 $(2)-synth: $$($(2)_stamps)/synth.$$($(2)_synth_hash)
 $(2)-floorplan: $$($(2)_stamps)/floorplan.$$($(2)_floorplan_hash)
 $(2)-pdn: $$($(2)_stamps)/pdn.$$($(2)_pdn_hash)
@@ -86,11 +91,12 @@ $(2)-place: $$($(2)_stamps)/place.$$($(2)_place_hash)
 $(2)-cts: $$($(2)_stamps)/cts.$$($(2)_cts_hash)
 $(2)-grt: $$($(2)_stamps)/grt.$$($(2)_grt_hash)
 $(2)-route: $$($(2)_stamps)/route.$$($(2)_route_hash)
+$(2)-eco: $$($(2)_stamps)/eco.$$($(2)_eco_hash)
 $(2)-final: $$($(2)_stamps)/final.$$($(2)_final_hash)
 $(2)-gds: $$($(2)_stamps)/gds.$$($(2)_gds_hash)
 endef
 
-flow_later_stages := floorplan pdn scan gpl place cts grt route final gds
+flow_later_stages := floorplan pdn scan gpl place cts grt route eco final gds
 
 # the partition first; its views from the routed database stand for it at the top
 $(eval $(call flow_level,srq_pf,pf,$(flow_later_stages) views,,,))
@@ -112,7 +118,7 @@ $(pf_stamps)/views.$(pf_views_hash): | $(pf_stamps)/final.$(pf_final_hash)
 .PHONY: pf-views
 pf-views: $(pf_stamps)/views.$(pf_views_hash)
 
-$(eval $(call flow_level,srq_top,top,$(flow_later_stages),$(pf_views_hash) $(pf_gds_hash),$(pf_stamps)/views.$(pf_views_hash),$(pf_stamps)/gds.$(pf_gds_hash)))
+$(eval $(call flow_level,srq_top,top,$(flow_later_stages),$(pf_views_hash),$(pf_stamps)/views.$(pf_views_hash),$(pf_stamps)/gds.$(pf_gds_hash),$(pf_gds_hash),flow/lib/block_clock.tcl))
 
 # cells, flops, area and slvt share by unit from each level's synthesized netlist
 .PHONY: synth-counts

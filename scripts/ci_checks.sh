@@ -63,9 +63,9 @@ early_checks() {
 step "ram views" make libs
 
 # function checks run beside the flow, on two cores each
-signoff_checks srq_pf build/ci/srq_pf.function --only lock,design,bench,mutants > build/ci/srq_pf.function.out 2>&1 &
+signoff_checks srq_pf build/ci/srq_pf.function --only lock,design,bench,coverage,mutants > build/ci/srq_pf.function.out 2>&1 &
 pf_function=$!
-signoff_checks srq_top build/ci/srq_top.function --only lock,design,bench,mutants > build/ci/srq_top.function.out 2>&1 &
+signoff_checks srq_top build/ci/srq_top.function --only lock,design,bench,coverage,mutants > build/ci/srq_top.function.out 2>&1 &
 top_function=$!
 
 step "srq_pf flow to global placement" make ci-flow

@@ -1,4 +1,5 @@
 include = "signoff/srq_pf.limits.toml"
+patience = 2
 design = "designs/srq_pf.json"
 
 [files]
@@ -77,6 +78,21 @@ model = ["sim/fakeram7_256x32.v"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "a burst holds at most 32 WQEs, which take 17 beats of 32 bytes when the burst starts on an odd index, so arlen never exceeds 16"
+
+[[allow]]
+what = "unread_input"
+names = ["ix_offer_context[59]", "ix_offer_context[60]", "ix_offer_context[61]", "ix_offer_context[62]", "ix_offer_context[63]"]
+reason = "bits 63 to 59 of the context word are reserved and written as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top applies test mode to the partition's reset and clock gate, and the partition's own clock gates take scan_en, so no partition logic reads the port"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -84,4 +100,7 @@ stage = "layout"
 reason = "scan flops and chains are stitched in the layout flow, and the RTL leaves scan_in unread and scan_out low"
 
 [power]
+# the peak window of the workload run: four lanes consuming while refill streams
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

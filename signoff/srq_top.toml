@@ -1,4 +1,5 @@
 include = "signoff/srq_top.limits.toml"
+patience = 4
 design = "designs/srq_top.json"
 
 [files]
@@ -93,4 +94,7 @@ stage = "layout"
 reason = "scan flops and chains are stitched in the layout flow, and the RTL leaves scan_in unread and scan_out low"
 
 [power]
+# the peak window of the workload run: four lanes consuming while refill streams
 workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -91,62 +91,6 @@ proc block_insertion {} {
   return $found
 }
 
-# the net nearest the gate where other branches leave the gate's path, and the path's pin on it
-proc gate_branch {gate} {
-  set iterm [$gate findITerm CLK]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal] && $other ne $iterm} {
-        return [list $net $iterm]
-      }
-    }
-    set iterm [[clock_driver $iterm] findITerm A]
-  }
-  error "no branch on the clock path of [$gate getName]"
-}
-
-# Delay the top's registers, or the partition's gate, until the partition's registers and the top's
-# meet at the slow corner. The tree builder cannot see the partition's internal insertion behind its gate.
-proc balance_block_clock {block gate} {
-  # the tree was built without the gate, so its long net to the partition's pin gets repeaters here
-  repair_clock_nets -max_wire_length 40
-  estimate_parasitics -placement
-
-  set internal [block_insertion]
-  set buffer_master [lindex $::clock_buffers 0]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  for {set step 0} {$step < 40} {incr step} {
-    set top [dict get [register_latencies] clk slow]
-    set pin [dict get [pin_arrival $block/clk clk] slow]
-    set partition [expr {$pin + [lindex [dict get $internal slow] 1]}]
-    set gap [expr {$partition - [lindex $top 1]}]
-    puts [format "clock balance %d: top registers %.1f ps, partition pin %.1f ps, partition registers %.1f ps, gap %.1f ps" \
-      $step [lindex $top 1] $pin $partition $gap]
-    if {abs($gap) < 8.0} {
-      return
-    }
-    if {$gap > 0} {
-      lassign [gate_branch $gate] net path
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && $iterm ne $path} {
-          lappend loads $iterm
-        }
-      }
-    } else {
-      set net [[$gate findITerm CLK] getNet]
-      set loads [list [$gate findITerm CLK]]
-    }
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
-    set loads [lmap iterm $loads { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $buffer_master \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_balance_$step
-    estimate_parasitics -placement
-  }
-  error "clock balance did not converge"
-}
-
 # insertion and spread of every clock at every corner
 proc report_clock_tree {stage} {
   set report [open $::out/reports/$stage.clock.txt w]

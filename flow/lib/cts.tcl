@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 
 # a partition's clock gate is fed from the root, ahead of the tree that its registers' delay is balanced by
 if {$balance_block ne ""} {
+  source flow/lib/block_clock.tcl
   set block_gate [clock_driver [[$block findInst $balance_block] findITerm clk]]
   set block_gate_clock [$block_gate findITerm CLK]
   set block_root [$block_gate_clock getNet]
@@ -34,9 +35,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none -no_obstruction_aware
 
+# Each ram clock pin gets a buffer of its own on the leaf, since a ram pin and its wire on a
+# shared leaf took the leaf's registers to 188 ps of slew, against 60 ps.
 dict for {inst net} $ram_clocks {
   set leaf [nearest_leaf [$inst findITerm clk] $net]
   [$inst findITerm clk] connect $leaf
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  insert_buffer -load_pins [list [sta::find_pin [$inst getName]/clk]] -buffer_cell [lindex $clock_buffers end] \
+    -location [list [expr {$x / $dbu - 2.0}] [expr {$y / $dbu}]] -buffer_name ram_clock
   puts "clock: [$inst getName] on [$leaf getName]"
 }
 if {$balance_block ne ""} {
@@ -61,7 +68,34 @@ if {$balance_block ne ""} {
 }
 report_clock_tree cts_built
 
+# Registers of the fastest outputs take the strongest scan flop, which repair may not size. The
+# port buffer and any inverter between them stay.
+foreach pattern $strong_output_ports {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match SDFH* $master]} {
+        $driver swapMaster [[ord::get_db] findMaster $strong_scan_flop]
+        puts "clock: [$driver getName] drives [$bterm getName] as $strong_scan_flop"
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+
 # repair at both corners
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30

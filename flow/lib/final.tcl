@@ -4,7 +4,7 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/report_corners.tcl
 source flow/lib/clock_tree.tcl
-read_db $out/6_3_route.odb
+read_db $out/6_4_eco.odb
 set ::clock_tree_built 1
 read_constraints
 source flow/lib/repair_constraints.tcl

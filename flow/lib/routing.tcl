@@ -6,6 +6,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # every layer 16 gcells beside them were one track short, while M5 to M7 were under 20% used.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+if {[file exists flow/$level/routing.tcl]} {
+  source flow/$level/routing.tcl
+}
 
 # fill after routing, without decaps, whose M1 can break spacing to the wires
 set fill_cells {}

@@ -4,3 +4,7 @@ set hold_margin_ps 10
 # detailed routing starts only above these functional setup and hold slacks at global route
 set route_setup_floor_ps -60
 set route_hold_floor_ps -15
+
+# the index-interface outputs leave within 12% of the cycle
+set strong_output_ports {ix_req_* ix_accept_* ix_land_*}
+set strong_scan_flop SDFHx4_ASAP7_75t_SL

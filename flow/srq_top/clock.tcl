@@ -14,3 +14,16 @@ set_wire_rc -clock -layer M5
 
 # the partition's registers sit behind its clock pin, by the insertion that its views report
 set balance_block u_pf
+
+# repeaters on the partition's clock, from the port to its gate and from the gate to its pin
+set block_clock_spacing 90
+
+# The placer left the partition's clock gate 240 um from the partition's clock pin, and the gate's
+# two nets took 479 ps. It sits just below the pin, so that only the net from the port is long.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  set gate [[ord::get_db_block] findInst u_pf_clock_gate/u_icg]
+  lassign [[[ord::get_db_block] findITerm u_pf/clk] getAvgXY] found pin_x pin_y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] [expr {$pin_y - 3 * $dbu}]
+  $gate setPlacementStatus PLACED
+}

@@ -1,0 +1,125 @@
+# the net nearest the gate where other branches leave the gate's path, and the path's pin on it
+proc gate_branch {gate} {
+  set iterm [$gate findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && $other ne $iterm} {
+        return [list $net $iterm]
+      }
+    }
+    set iterm [[clock_driver $iterm] findITerm A]
+  }
+  error "no branch on the clock path of [$gate getName]"
+}
+
+# the location of a net's driver, a cell pin or a port, in dbu
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      return [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  error "no driver on [$net getName]"
+}
+
+# Large repeaters at even steps along an L from the net's driver to one load, the first beside the
+# load and the last beside the driver, since a clock gate cannot drive a long wire.
+# repair_clock_nets used the smallest buffers every 40 um and took 496 ps to the partition.
+proc repeat_clock_path {iterm spacing name} {
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set net [$iterm getNet]
+  lassign [driver_location $net] xd yd
+  lassign [$iterm getAvgXY] found xl yl
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] xl yl
+  }
+  set xd [expr {$xd / $dbu}]
+  set yd [expr {$yd / $dbu}]
+  set xl [expr {$xl / $dbu}]
+  set yl [expr {$yl / $dbu}]
+  set vertical [expr {abs($yl - $yd)}]
+  set length [expr {$vertical + abs($xl - $xd)}]
+  set load [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  # a short net still gets one repeater, since the gate alone took 66 ps more to the partition's pin
+  if {$length < 20.0} {
+    set count 1
+    set step_length 0.0
+  } else {
+    set count [expr {int(ceil($length / $spacing)) + 1}]
+    set step_length [expr {($length - 4.0) / ($count - 1)}]
+  }
+  puts [format "clock path %s: %.1f um from driver to %s, %d repeaters" $name $length [$iterm getName] $count]
+  for {set step 0} {$step < $count} {incr step} {
+    # walk back from the load, upright first and then along the row
+    set walked [expr {$step * $step_length + 2.0}]
+    if {$walked <= $vertical} {
+      set x $xl
+      set y [expr {$yl + ($yd > $yl ? $walked : -$walked)}]
+    } else {
+      set y $yd
+      set x [expr {$xl + ($xd > $xl ? 1 : -1) * ($walked - $vertical)}]
+    }
+    set repeater [insert_buffer -load_pins [list $load] -buffer_cell [lindex $::clock_buffers end] \
+      -location [list $x $y] -buffer_name clock_${name}_$step]
+    if {[catch {$repeater getName} repeater_name]} {
+      set repeater_name [get_full_name $repeater]
+    }
+    set load [sta::find_pin $repeater_name/A]
+  }
+}
+
+# Delay the top's registers, or the partition's gate, until the partition's registers and the top's
+# meet at the slow corner. The tree builder cannot see the partition's internal insertion behind its gate.
+proc balance_block_clock {block gate} {
+  # the tree was built without the gate, so its nets from the clock port and on to the partition's pin
+  # get repeaters here
+  repeat_clock_path [$gate findITerm CLK] $::block_clock_spacing gate_in
+  repeat_clock_path [[ord::get_db_block] findITerm $block/clk] $::block_clock_spacing gate_out
+  estimate_parasitics -placement
+
+  set internal [block_insertion]
+  set buffer_master [lindex $::clock_buffers 0]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set last_gap 0.0
+  for {set step 0} {$step < 40} {incr step} {
+    set top [dict get [register_latencies] clk slow]
+    set pin [dict get [pin_arrival $block/clk clk] slow]
+    set partition [expr {$pin + [lindex [dict get $internal slow] 1]}]
+    set gap [expr {$partition - [lindex $top 1]}]
+    puts [format "clock balance %d: top registers %.1f ps, partition pin %.1f ps, partition registers %.1f ps, gap %.1f ps" \
+      $step [lindex $top 1] $pin $partition $gap]
+
+    # a buffer moves the gap by about 20 ps, so a change of sign ends the balance
+    if {abs($gap) < 8.0 || $gap * $last_gap < 0.0} {
+      return
+    }
+    set last_gap $gap
+    if {$gap > 0} {
+      lassign [gate_branch $gate] net path
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $path} {
+          lappend loads $iterm
+        }
+      }
+    } else {
+      set net [[$gate findITerm CLK] getNet]
+      set loads [list [$gate findITerm CLK]]
+    }
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set loads [lmap iterm $loads { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $buffer_master \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_balance_$step
+    estimate_parasitics -placement
+  }
+  error "clock balance did not converge"
+}
