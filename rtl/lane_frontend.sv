@@ -252,8 +252,11 @@ module lane_frontend (
     end
   end
 
+  // order state is reset, so that no unknown from a power-up reaches the requests in gates
   always_ff @(posedge clk) begin
-    if (answer_valid) begin
+    if (!rst_n) begin
+      order_status <= '0;
+    end else if (answer_valid) begin
       order_status[order_tail] <= answer_status;
     end
   end
@@ -358,7 +361,10 @@ module lane_frontend (
   end
 
   always_ff @(posedge clk) begin
-    if (|take) begin
+    if (!rst_n) begin
+      flight_order <= 3'd0;
+      flight_bank <= '0;
+    end else if (|take) begin
       flight_order <= take[0] ? queue_order[0] : queue_order[1];
       flight_bank <= take[0] ? queue_bank[0] : queue_bank[1];
     end
@@ -385,13 +391,17 @@ module lane_frontend (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_load[i]),
+      .enable      (buffer_load[i] | !rst_n),
       .test_enable (scan_en),
       .clk_gated   (buffer_clk[i])
     );
 
     always_ff @(posedge buffer_clk[i]) begin
-      order <= flight_order;
+      if (!rst_n) begin
+        order <= 3'd0;
+      end else begin
+        order <= flight_order;
+      end
       data <= read_data;
     end
 

@@ -367,7 +367,8 @@ module srq_top #(
     .scan_out            (pf_scan_out_open)
   );
 
-  assign scan_out = {12'd0, pf_scan_out_open};
+  // the partition's chains end on registers without reset, so their outputs stay low outside test mode
+  assign scan_out = {12'd0, pf_scan_out_open & {8{test_mode}}};
 
   power_ctrl u_power (
     .clk             (clk),
