@@ -219,3 +219,62 @@ need the clock trees, routing or the final netlist, and have not run.
        rank is not below it gets EMPTY.
      - ``test=race``
      - fixed, passes
+
+Findings from layout
+--------------------
+
+Cases L1 to L4 came up in the first routed runs of both levels. Run names
+refer to ``runs/table.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 24 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The clock enters at the southwest corner and the partition's pin is
+       at the middle of its south edge, about 175 um of wire away. With
+       BUFx12 repeaters every 60 to 90 um the pin arrives at about 230 ps
+       at the slow corner, and the partition's own tree adds 289 to 380 ps,
+       so the 120 ps and 200 ps shares of the 350 ps insertion limit cannot
+       both hold.
+     - serious
+     - The partition's clock gate sits under its pin, with repeaters from
+       the port, and the top's registers are delayed to the partition's
+       mean. Skew over both levels follows the two spreads. The insertion
+       limit stays unmet and is listed in ``signoff/pending``.
+     - flat clock script over both levels
+     - open
+   * - L2
+     - The global placer spread index-file logic into the channels beside
+       the partition. Its nets to the south strip could only cross the
+       partition, which has no tracks for the top, and 11,591 global-route
+       cells ran over capacity there (trial top-10).
+     - serious
+     - The north and east channels and the west column take cells at a
+       quarter of the density, which leaves room for port buffers and
+       clamps.
+     - global route of the top
+     - fixed, rerun
+   * - L3
+     - A RAM clock pin hung on a register leaf loaded the leaf so that its
+       registers saw 188 ps of clock slew at the typical corner, against
+       60 ps (run pf-17).
+     - moderate
+     - Each RAM clock pin gets its own buffer on the leaf.
+     - clocks check of ``signoff``
+     - fixed
+   * - L4
+     - The index-interface outputs leave from an SDFHx1 through an inverter
+       and a port buffer, about 127 ps at the slow corner against the 12%
+       output budget (run pf-15, and -20 ps in run pf-17).
+     - moderate
+     - The flow gives their port registers the strongest scan flop,
+       SDFHx4.
+     - output_setup items of the slack check
+     - fixed

@@ -1,4 +1,4 @@
-include = "signoff/srq_top.limits.toml"
+include = ["signoff/srq_top.limits.toml", "signoff/srq_top.bumps.toml"]
 patience = 4
 design = "designs/srq_top.json"
 
