@@ -34,3 +34,18 @@ top-6 trial gate unbuffered,srq_top,cts,stopped in clock balance,,,,,,,,srq_top_
 top-7 trial branch shared,srq_top,cts,stopped in clock balance,,,,,,,,srq_top_route.rst
 top-8 trial balanced,srq_top,place,-185.4,-25337.6,-125.7,25.4,,,46178,6004.5,srq_top_route.rst
 top-8 trial balanced,srq_top,cts,-253.0,-253.0,-253.0,3.6,,,51071,6521.9,srq_top_route.rst
+pf-17 routed from pf-16,srq_pf,grt,-32.4,-195.0,-32.4,-12.8,0,,34213,4300.1,first_full_pass.rst
+pf-17 routed from pf-16,srq_pf,final,-8.6,-67.4,-8.6,-12.4,0,0,34604,4336.3,first_full_pass.rst
+pf-18 ram clock buffers and eco,srq_pf,cts,9.0,0.0,9.0,-11.7,,,33071,4222.3,first_full_pass.rst
+pf-18 ram clock buffers and eco,srq_pf,grt,-6.3,-18.7,-6.3,-6.2,0,,34280,4312.7,first_full_pass.rst
+pf-18 ram clock buffers and eco,srq_pf,eco,-1.0,-1.3,-1.0,-10.7,0,0,34280,4312.7,first_full_pass.rst
+pf-18 ram clock buffers and eco,srq_pf,final,-12.7,-161.1,-12.7,-2.8,0,0,34604,4336.3,first_full_pass.rst
+top-10 trial gate by the placer,srq_top,cts,-103.4,-103.4,-103.4,-2.6,,,48722,6295.0,first_full_pass.rst
+top-10 trial gate by the placer,srq_top,grt,stopped with overflow,,,,11591 cells over the partition,,,,first_full_pass.rst
+top-11 channels at quarter density,srq_top,cts,-46.3,-69.4,-46.3,-1.6,,,47811,6190.9,first_full_pass.rst
+top-11 channels at quarter density,srq_top,grt,stopped with overflow,,,,about 28000 cells,,,,first_full_pass.rst
+pf-19 rtl of c0c25b4,srq_pf,place,-176.1,-23654.3,-3.8,9.2,,,26816,3662.9,first_full_pass.rst
+pf-19 rtl of c0c25b4,srq_pf,cts,-7.9,-19.9,-7.9,7.2,,,33840,4290.0,first_full_pass.rst
+pf-19 rtl of c0c25b4,srq_pf,grt,-9.2,-33.3,-9.2,3.6,0,,34617,4347.3,first_full_pass.rst
+pf-19 rtl of c0c25b4,srq_pf,eco,7.0,0.0,7.0,-0.8,0,0,34617,4347.3,first_full_pass.rst
+pf-19 rtl of c0c25b4,srq_pf,final,6.4,0.0,6.4,-0.7,0,0,34729,,first_full_pass.rst

@@ -13,6 +13,12 @@ source flow/$level/eco.tcl
 source flow/lib/routing.tcl
 set block [ord::get_db_block]
 
+# a level routed with overflow keeps its routed database, since a second route would take as long
+if {[info exists eco_reroute] && !$eco_reroute} {
+  write_db $out/6_4_eco.odb
+  exit
+}
+
 # timing from the routed wires, one parasitic annotation a corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_3_route.spef
@@ -28,8 +34,11 @@ foreach inst [$block getInsts] {
   dict set routed_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The new route after repair moved setup by up to 12 ps and slew by up to 30 ps (run pf-18), so
+# the repair here keeps margins for both.
+set_max_transition 270 [current_design]
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 8
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 
 set changed 0

@@ -23,6 +23,21 @@ if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
+# buffer_ports leaves a port's name on the internal net behind the new port buffer, and the netlist
+# would then drive the port from both nets, so that net takes a name of its own
+set block [ord::get_db_block]
+set port_names [dict create]
+foreach bterm [$block getBTerms] {
+  dict set port_names [$bterm getName] 1
+}
+foreach net [$block getNets] {
+  set name [string map {\\ {}} [$net getName]]
+  if {[llength [$net getBTerms]] == 0 && [dict exists $port_names $name]} {
+    $net rename [string map {[ _ ] {}} $name]_core
+    puts "final: net $name renamed [$net getName]"
+  }
+}
+
 # the database and DEF go out before extraction, which drops the router's patches
 write_db $out/6_final.odb
 write_def $out/6_final.def

@@ -20,7 +20,8 @@ if {$grt_setup < $route_setup_floor_ps || $grt_hold < $route_hold_floor_ps} {
   error "global route left setup $grt_setup ps and hold $grt_hold ps, under the floors of $route_setup_floor_ps and $route_hold_floor_ps ps"
 }
 
-detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log \
+detailed_route {*}[expr {[info exists route_end_iteration] ? "-droute_end_iter $route_end_iteration" : ""}] \
+  -output_drc $out/reports/route_drc.rpt -output_maze $out/reports/maze.log \
   -drc_report_iter_step 10 -verbose 1
 set markers [open $out/reports/route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $markers]]

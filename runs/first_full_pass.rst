@@ -1,0 +1,104 @@
+First full pass
+===============
+
+These runs took both levels from the placed databases of the trial netlist
+to GDS and through ``signoff run``. Slacks named "flow" come from the flow's
+own reports (OpenROAD, slow and fast corners, 5% derate); those named
+"signoff" come from ``signoff run`` on the routed database.
+
+Partition, run pf-17
+--------------------
+
+The placed partition of run pf-16 went through the clock tree, global and
+detailed routing (no router violation), fill and GDS unchanged. Its first
+whole ``signoff run`` passed every layout and decks check (routing, antenna,
+grid, IR drop 0.49%, DRC, LVS, equivalence, crossings) and failed on these
+items::
+
+    slew/func/TT: 187.97 ps (at most 60), g_bank[3].u_bank/held_valid$_SDFF_PN0_/CLK; 45 of 4327 pins over
+    output_setup/func/SS: -0.020324 ns (at least 0), u_refill/accept_valid$_SDFF_PN0_/QN to ix_accept_valid
+    setup/func/SS: -0.008621 ns (at least 0) ... 17 of 9979 endpoints miss
+    hold/func/FF: -0.012406 ns (at least 0) ... 63 of 9979 endpoints miss
+    slew/func/SS: 12 pins over; worst place5902/A 0.3358 ns (at most 0.32)
+
+The clock slew came from the RAM clock pins, which the flow hangs on the
+nearest register leaf after the tree is built: each RAM pin and its wire
+loaded a leaf of 13 registers. The output miss came from the index-interface
+registers (SDFHx1, then an inverter and the port buffer).
+
+Partition, run pf-18
+--------------------
+
+Three changes followed. Each RAM clock pin gets a buffer of its own on its
+leaf, the registers of the index-interface outputs take SDFHx4, and repair
+aims 20 ps under the slew limit. A new ECO stage then repairs setup, hold and
+slew on the extracted routed wires and routes the design again. An
+incremental route of only the touched nets left guides that missed pins on
+untouched nets, and detailed routing stopped on them
+(``checkConnectivity break, net axi_rlast``), so the stage routes every
+signal net again from a new global route.
+
+=====================  ===========  ===========  ===========
+Partition              pf-17        pf-18 ECO    pf-18
+                       final        input        final
+=====================  ===========  ===========  ===========
+Setup, SS (flow)       -8.6 ps      -1.0 ps      -12.7 ps
+Hold, FF (flow)        -12.4 ps     -10.7 ps     -2.8 ps
+Clock slew (signoff)   188 ps       \            57.4 ps
+Output setup           -20.3 ps     \            met
+Router violations      0            \            0
+=====================  ===========  ===========  ===========
+
+``signoff run`` on pf-18 left only slack and slew open: setup -12.7 ps on 27
+endpoints, hold -2.8 ps on 3, and 3 pins at 330.5 ps of slew against 320 ps.
+The new route after the ECO's repair moved setup by up to 12 ps and slew by
+up to 30 ps, so the ECO now repairs with 15 ps of setup margin and a 270 ps
+slew target. The partition's clock runs 289 to 380 ps from its pin at the
+slow corner (mean 340 ps), with 91 ps of skew.
+
+Top, trials top-10 and top-11
+-----------------------------
+
+The top's first tree (top-10) left the partition's clock gate where the
+placer had put it, 240 um from the partition's pin, and its two nets took
+479 ps. The gate now sits under the partition's pin, with BUFx12 repeaters
+from the port (three over 174 um) and one after the gate, and the pin
+arrives at 208 ps at the slow corner. The balance step then inserted
+buffers alternately on both sides, since one buffer moves the gap by 20 ps
+against a tolerance of 8 ps; it now stops when the gap changes sign::
+
+    clock balance 0: top registers 364.5 ps, partition pin 209.6 ps, partition registers 512.3 ps, gap 147.9 ps
+    clock balance 7: top registers 511.7 ps, partition pin 207.6 ps, partition registers 510.3 ps, gap -1.4 ps
+
+Global routing of top-10 overflowed. The placer had spread 3,500 index-file
+cells into the channels beside the partition, and their nets could reach the
+south strip only across the partition, which the top cannot route over::
+
+    overflow inside the partition's outline: 11,591 global-route cells, all u_index nets
+
+With the channels held to a quarter density and less routing reserve at the
+top (run top-11) only 27 nets crossed the partition, but the middle of the
+strip, where the index file's grant and offer muxes lie, still ran 10 to 20%
+over the horizontal tracks (about 28,000 overflowing cells in the first
+iterations). The placer had filled 64% of the free area once each cell was
+padded by a site on each side.
+
+Partition, run pf-19
+--------------------
+
+The RTL of commit c0c25b4 resets the lanes' response-order registers, which
+the four-state power-down simulation had found carrying unknowns into lane
+3's requests after a wake. The partition went through the whole flow again
+with the ECO's margins. Its flow reported setup +7.0 ps and hold -0.8 ps
+before the ECO and +6.4 ps and -0.7 ps after it. ``signoff run`` passed 25
+checks, among them every layout, decks, equivalence, crossings and
+netlist-simulation check, and failed on these items::
+
+    output_setup/func/SS: -0.006918 ns (at least 0), u_refill/accept_count[1]$_SDFF_PN0_/QN to ix_accept_count[1]; 7 of 656 endpoints miss
+    hold/func/FF: -0.000693 ns (at least 0), g_lane[1].u_lane/capture_qpn[0]$_DFFE_PP_/QN to g_lane[1].u_map/u_ram.u_macro/addr_in[0]; 1 of 9979 endpoints miss
+    slew/func/TT: 99.33 ps (at most 60), g_lane[3].u_lane/g_buffer[0].order[0]$_DFF_P_/CLK; 7 of 4327 pins over
+
+The clock runs 255 to 325 ps from the partition's pin at the slow corner
+(mean 290 ps). A metal-and-sizing ECO on this database for the three items
+would change the partition's views and so the top's tree, and was left for
+the next pass.

@@ -75,20 +75,38 @@ also needs the Debian package `rumur`. Build outputs go to `build/`.
 | Command | Does |
 | --- | --- |
 | `make test` | the checks of every landing, which `.ci/run` calls |
+| `make signoff` | both levels from the sources to GDS and hand-off views, `signoff run --record` at both levels, and the project's checks below; ends with `N passed, N failed` and takes some hours |
 | `make bench` | all twelve testbench runs on the RTL |
 | `make model` | the Murphi protocol models and their broken variants |
 | `make libs` | run-time copies of the RAM Liberty with power tables zeroed |
-| `make pf-place`, `make top-place` | one level through placement |
-| `make flow-all` | both levels through routing and GDS, and the floorplan check |
+| `make pf-gds`, `make top-gds` | one level through routing, the ECO stage, fill and GDS |
+| `make handoff` | GDS, abstract, Liberty at three corners, netlists, SPEF and each mode's SDC of both levels, and the UPF, in `build/handoff/` |
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make index-file-synth` | the index file alone against its grant budget |
 
-`make test` runs `signoff run --only lock,design,bench,mutants` at both
-levels, the partition's flow through placement, `signoff run --early` on the
-placed partition and on the synthesized top, the top's floorplan on the
-partition's placed views, and the floorplan and scan check with its planted
-faults. It ends with a line `N passed, N failed` and takes about 20 minutes
-on 15 cores.
+The project's own checks cover what `signoff` does not measure. Each prints
+one result line, fails when an input is missing or a line of its tool's
+output is not understood, and has a `-fault` target that passes only when
+the check fails on a fault that it plants in a copy.
+
+| Command | Checks |
+| --- | --- |
+| `make check-scan` | scan shift of a random pattern through every chain of both final netlists (Icarus) |
+| `make check-reset` | four-state reset of the final netlists: no control output unknown (Icarus) |
+| `make check-power-down` | four-state power-down and wake on the final netlists, every partition net unknown while VDD_PF is off, doorbells and ring accesses throughout (Icarus) |
+| `make check-bist` | memory BIST of all thirteen RAMs over the ring on the final netlists |
+| `make check-flat-timing` | setup and hold over both levels in `sta`, every mode at SS and FF, with the grant paths |
+| `make check-flat-clock` | clock insertion and skew over both levels at every corner |
+| `make check-area` | flat utilization and the SLVT share of cells |
+| `make power-sources` | the bump sources of the top (`signoff/srq_top.bumps.toml`, generated) |
+| `make ir-maps`, `make check-ram-power` | IR maps of each rail from `signoff`'s voltage files, and RAM power against R8 |
+
+`make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
+both levels, the partition's flow through placement, `signoff run --early`
+on the placed partition and on the synthesized top, the top's floorplan on
+the partition's placed views, and the floorplan and scan check with its
+planted faults. It ends with a line `N passed, N failed` and takes about 20
+minutes on 15 cores.
 
 ## Documents
 
