@@ -108,8 +108,12 @@ need the clock trees, routing or the final netlist, and have not run.
      - serious
      - Run-time copies of the RAM Liberty with zeroed power tables are named
        in the sign-off configuration of both levels.
-     - Power check of sign-off at each level (``power/instances.tsv``)
-     - planned
+     - ``make check-ram-power`` on the power check of sign-off: each RAM's
+       row in ``power/instances.tsv`` holds only its output switching (2 to
+       13 uW), and with its ``power.macro_mw`` the eight ring RAMs count
+       1.5 mW and the four map RAMs 0.5 mW, which add up to the run's macro
+       power of 14.13 mW (partition, run pf-18)
+     - fixed, partition checked
    * - R9
      - The partition and its channel were wider than the core, stacked map
        RAMs with keep-outs were taller than the 84 um row, and neither level

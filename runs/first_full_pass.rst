@@ -102,3 +102,33 @@ The clock runs 255 to 325 ps from the partition's pin at the slow corner
 (mean 290 ps). A metal-and-sizing ECO on this database for the three items
 would change the partition's views and so the top's tree, and was left for
 the next pass.
+
+Top, run top-12
+---------------
+
+The top of commit c0c25b4 was placed without cell padding and with
+routability-driven spreading, on the views of run pf-19. The tree put the
+partition's pin at 199 ps and met timing before routing (setup +5.2 ps,
+hold +4.0 ps at the tree). Global routing still overflowed in the middle of
+the strip, mostly on the horizontal layers::
+
+    M2   476243   286801   60.22%   5 /  1 / 16348
+    M4   472859   265939   56.24%   5 /  1 /  9940
+    M6   342504   136072   39.73%   4 /  0 /  3262
+    Total                           19 /  7 / 30808
+
+Repair on those wires left setup at -193.8 ps and hold at -33.4 ps. This
+pass routed on regardless, to reach GDS and sign-off: the first detailed
+iteration took about 25 minutes and left 187,617 violations, so the flow
+stopped after the second (186,484, mostly shorts and spacing in the strip)
+and skipped the ECO's second route. The flow's final report reads setup
+-410.9 ps at SS and hold -23.9 ps at FF, with clock insertion 492 to 589 ps
+at the top's registers and 456 to 530 ps at the partition's at SS.
+
+The cause is the index file's wiring, not its area: the strip is about 46 um
+high and 258 um wide, and the four lanes' grant muxes and the offer and
+register-read muxes gather all 48 SRQs' state across its whole width. A
+clean top needs the index file's state and muxes restructured (for example
+banked by SRQ with a registered second mux level, as the grant budget of R6
+allows) or a floorplan that gives it a squarer region; neither was done in
+this pass.

@@ -49,3 +49,7 @@ pf-19 rtl of c0c25b4,srq_pf,cts,-7.9,-19.9,-7.9,7.2,,,33840,4290.0,first_full_pa
 pf-19 rtl of c0c25b4,srq_pf,grt,-9.2,-33.3,-9.2,3.6,0,,34617,4347.3,first_full_pass.rst
 pf-19 rtl of c0c25b4,srq_pf,eco,7.0,0.0,7.0,-0.8,0,0,34617,4347.3,first_full_pass.rst
 pf-19 rtl of c0c25b4,srq_pf,final,6.4,0.0,6.4,-0.7,0,0,34729,,first_full_pass.rst
+top-12 rtl of c0c25b4 unpadded,srq_top,place,-69.0,-69.2,48.9,25.2,,,43299,5661.1,first_full_pass.rst
+top-12 rtl of c0c25b4 unpadded,srq_top,cts,5.2,0.0,5.2,4.0,,,45571,5977.6,first_full_pass.rst
+top-12 rtl of c0c25b4 unpadded,srq_top,grt,-193.8,-2510.3,-193.8,-33.4,30808,,48301,6232.8,first_full_pass.rst
+top-12 rtl of c0c25b4 unpadded,srq_top,final,-410.9,-14579.8,-410.9,-23.9,30808,186484,48301,6232.8,first_full_pass.rst

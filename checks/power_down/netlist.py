@@ -156,10 +156,11 @@ def bits_of(module, expression):
     return [f'{name}[{bit}]' for bit in range(msb, lsb + step, step)]
 
 
-# loads of a net, through hierarchy ports, aliases and buffers, down to the first other cell
+# Loads of a net, through hierarchy ports, aliases and buffers, down to the first other cell. Hold
+# repair puts chains of up to a dozen buffers between the partition's pins and their clamps.
 def clamp_of(modules, module, net, cells_seen=0):
     for target, source in modules[module].aliases:
-        if source == net and cells_seen < 4:
+        if source == net and cells_seen < 16:
             found = clamp_of(modules, module, target, cells_seen + 1)
             if found:
                 return found
@@ -172,7 +173,7 @@ def clamp_of(modules, module, net, cells_seen=0):
                 found = clamp_of(modules, cell, bits_of(modules[cell], pin)[bits.index(net)], cells_seen)
                 if found:
                     return found
-            elif cell.startswith('BUF') and cells_seen < 4:
+            elif cell.startswith('BUF') and cells_seen < 16:
                 found = clamp_of(modules, module, unescape(connections['Y']), cells_seen + 1)
                 if found:
                     return found

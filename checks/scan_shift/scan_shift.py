@@ -31,8 +31,8 @@ def gate_kind(master):
     return match.group(1) if match else None
 
 
-def leads_to_chain(design, net):
-    """true where buffers and inverters lead back to a scan flop output or a scan input"""
+def leads_to_chain(design, net, gates_left=4):
+    """true where buffers, inverters and a few gates lead back to a scan flop output or a scan input"""
     for _ in range(256):
         source = design.driver.get(net)
         if source is None:
@@ -42,6 +42,10 @@ def leads_to_chain(design, net):
         master, _, pins = design.cells[source[0]]
         if SCAN_FLOP.match(master):
             return source[1] == "QN"
+        # the partition's outputs pass the clamp and then the test-mode gate
+        if gate_kind(master) and gates_left > 0:
+            inputs = [pins[name][1] for name in sorted(pins) if pins[name][0] == "input"]
+            return any(leads_to_chain(design, input_net, gates_left - 1) for input_net in inputs)
         if not (BUFFER.match(master) or INVERTER.match(master)):
             return False
         net = pins["A"][1]
@@ -76,7 +80,10 @@ def trace_chain(design, chain):
             net = pins["A"][1]
         elif gate_kind(master):
             inputs = [pins[name][1] for name in sorted(pins) if pins[name][0] == "input"]
-            leads = [input_net for input_net in inputs if leads_to_chain(design, input_net)]
+            # an input reached through buffers alone wins over one reached through further gates
+            leads = [input_net for input_net in inputs if leads_to_chain(design, input_net, 0)]
+            if not leads:
+                leads = [input_net for input_net in inputs if leads_to_chain(design, input_net)]
             if len(leads) != 1:
                 raise CheckFailure(f"chain {chain}: {len(leads)} of the inputs of {master} {path} lead to a chain")
             gates.append(f"{master} {path}")

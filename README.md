@@ -12,30 +12,29 @@ engine) and the always-on top `srq_top` (VDD: index file, context RAM,
 configuration ring node, power controller, clamps). It holds 48 SRQs
 (`SRQ_COUNT`) and 13 RAMs.
 
-![srq_top after placement](runs/srq_top_placed.png)
+![srq_top after routing](runs/srq_top_routed.png)
 
-The picture is the top after detailed placement (run top-9 in
-`runs/table.csv`), with the partition as a macro in the north and east and
-the index file filling the south and west strips.
+The picture is the routed top of run top-12 (M2 to M7 in colour), with the
+partition in the north and east and the index file in the south strip,
+where its wiring overflows.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the protocol models,
-the constraints of every mode and the flow through placement exist for both
-levels at full size. The partition has also been taken through its clock
-tree, routing (no router violation, no antenna fault) and GDS in run pf-15,
-with 57 ps of setup still missing at the slow corner; the top has been
-placed but not routed. The full `signoff run`, the power-down simulation and
-the IR maps come next, so every layout, timing and decks check of `signoff`
-is still open. Open items stand in `signoff/pending`.
+The design is not signed off. Both levels have been taken from the RTL of
+commit c0c25b4 to GDS. The partition's `signoff run` (run pf-19) ends SIGNOFF
+OPEN: 26 checks pass, among them every layout, decks, equivalence, crossings,
+netlist-simulation, power and IR check, and three items stay open (output
+setup -6.9 ps, hold -0.7 ps, clock slew 99 ps on seven pins). The top's
+global route overflows in the index file's strip (run top-12), and this
+first pass routed it on with the overflow to reach GDS and sign-off; its
+results are below. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Each figure names the run that made it. "bench" is `signoff run
-signoff/srq_top.toml --only lock,design,bench` on commit 0dc8f6a; "place"
-rows are the flow's own reports at the slow corner with 5% derate, 38 ps
-setup uncertainty and ideal clocks (runs/table.csv), which `signoff` does not
-judge.
+Each figure names the run that made it (`runs/table.csv`, records in
+`runs/`). "bench", "coverage" and "mutants" are `signoff run` at commit
+c0c25b4; "pf-19" is `signoff run signoff/srq_pf.toml` on that run's layout,
+with extracted parasitics at SS, TT and FF and 5% OCV (`runs/signoff.csv`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -43,26 +42,30 @@ judge.
 | Throughput, lanes on distinct banks | 4.0 WQEs a cycle | 4.000 | bench, `test=distinct` |
 | Throughput, SRQs spread evenly, refill streaming | at least 2.5 | 2.733 | bench, `test=spread` |
 | Refill rate | at least 2.0 WQEs a cycle | 2.000 | bench, `test=refill` |
-| Bench runs | all pass | 12 of 12 at both levels | bench |
-| Line and branch coverage | at least 90% | 99.8% and 99.3% | `--only coverage`, srq_top |
-| Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | `--only mutants` |
+| Bench runs | all pass | 12 of 12 at both levels, and on the partition's synthesized and final netlists | bench, pf-19 gatesim |
+| Line and branch coverage | at least 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
+| Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | mutants |
+| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup met but for -6.9 ps on 7 index-interface outputs; hold -0.7 ps on one endpoint at FF | pf-19 |
+| Clock, srq_pf alone | 200 ps of the insertion limit | 290 ps mean from its pin (255 to 325 ps), 70 ps skew, 99 ps slew on 7 pins against 60 ps | pf-19 |
+| Static IR drop, srq_pf | 0.8% at the peak workload | 0.548% (3.8 mV), power 26.8 mW | pf-19 |
+| Routing and decks, srq_pf | no violation | 0 router violations, DRC and LVS clean, equivalence proved | pf-19 |
 | Grant path of the index file alone | 700 ps budget | +194.8 ps slack, no wire | runs/index_file_r6.rst |
-| Setup at placement, srq_pf | 1.25 ns | WNS -14.5 ps, hold +9.2 ps | place, run pf-16 |
-| Setup at placement, srq_top | 1.25 ns | functional WNS +21.9 ps (-29.6 ps on the test-mode reset bypass, which no mode times at 1.25 ns), hold +24.5 ps | place, run top-9 |
-| SLVT share of cells | at most 35% | 22.8% (partition), 17.3% (top) | place, runs pf-16 and top-9 |
-| Flat utilization | 53% | 49.7% after placement of the partition | `make test`, floorplan check |
-| Placed cells | about 50,000 | 72,454 (26,306 and 46,148) at `SRQ_COUNT` 48 | runs pf-16 and top-9 |
-| Clock insertion and skew | 350 ps and 80 ps | partition alone 208 to 338 ps at SS; the top's trial tree about 790 ps | runs pf-15 and top-8 |
-| Setup and hold after routing, srq_pf | 1.25 ns | setup -57.2 ps (SS), hold -1.5 ps (FF) | run pf-15, flow's own extraction |
-| Static IR drop | 3% per rail at 1.25 times the peak | not run | |
-| Power-down simulation on the final netlist | no unknown, no lost doorbell | not run | |
-| Memory BIST on the final netlist | passes | not run (passes on RTL, `test=bist`) | |
+| Routing, srq_top | no overflow, no violation | global route 30,808 over capacity; 186,484 router violations left after two iterations | top-12 |
+| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -410.9 ps (SS, func), hold -23.9 ps (FF); L2 to L3 grant -26.3 ps, grant to RAM +144.4 ps | `make check-flat-timing`, pf-19 and top-12 |
+| Clock insertion and skew over both levels | 350 ps and 80 ps | 588.9 ps and 131.3 ps at SS, 393.5 ps and 93.0 ps at FF | `make check-flat-clock`, pf-19 and top-12 |
+| Flat utilization, SLVT share | 53%, at most 35% | 53.4%, 18.4% of 83,014 cells | `make check-area`, pf-19 and top-12 |
+| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels, 8,736 flops) shift a random pattern through | `make check-scan`, final netlists |
+| Four-state reset | no control output unknown | 20 control outputs known from cycle 2 on the final netlists | `make check-reset` |
+| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,558 doorbells, 0 unknowns; fails with one clamp removed | `make check-power-down`, final netlists |
+| Memory BIST | all 13 RAMs pass | passes over the ring; fails with a stuck bit in each RAM type | `make check-bist`, final netlists |
+| Placed cells | about 50,000 | 83,014 over both levels (34,713 in the partition) | `make check-area`, pf-19 and top-12 |
 
 The placed cell count misses its target. The index file keeps about 80 bits
 of state with their own next-state and compare logic for each SRQ, and
 synthesizes to about 2.4 times the planned 16,000 cells at 48 SRQs.
 `SRQ_COUNT` was set to 48, the lowest accepted count, which comes nearest to
-50,000 (runs/synthesis.rst).
+50,000 (runs/synthesis.rst). The same logic overflows the top's global route
+in the south strip under the partition (`runs/first_full_pass.rst`).
 
 ## Building
 
