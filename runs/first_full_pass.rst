@@ -132,3 +132,33 @@ clean top needs the index file's state and muxes restructured (for example
 banked by SRQ with a registered second mux level, as the grant budget of R6
 allows) or a floorplan that gives it a squarer region; neither was done in
 this pass.
+
+Sign-off of top-12
+------------------
+
+``signoff run signoff/srq_top.toml --record`` on top-12 passed the
+function, equivalence, structure, placement, macro, grid, antenna, power,
+corner and parasitics checks, and failed as the overflow predicts::
+
+    routing: 83,103 router violations, 62,340 shorts
+    drc: 17,308 markers in 21 rules; lvs: 392 shorts, among them VDD to VDD_PF to VSS
+    ir: VSS 6.99% (48.9 mV) against 1.6%, along the row under the partition's south edge
+    slack: setup -410.9 ps at SS on 281 of 9,507 endpoints, hold -20.8 ps on 9
+    clocks: slew 194.7 ps on 384 of 4,413 pins against 60 ps
+    gatesim: every run fails from the all-ones start
+
+The gate-level failure is not a layout fault. The top's bench simulates the
+partition as its RTL, whose lane assertions count from the partition's
+reset. That reset comes from a ``power_ctrl`` register, which starts at one,
+so the assertions run before the top's reset has reached the partition. The
+partition's reset should also follow the top's synchronized reset.
+
+The project's checks ran on both final netlists: scan shift through all 28
+chains, four-state reset, four-state power-down and wake with every
+partition net unknown while VDD_PF is off (0 unknowns, 2,558 doorbells, no
+loss), and memory BIST over the ring all pass, and each fails on its planted
+fault (a clamp tied open, a stuck RAM bit, a cut scan input, a lost reset).
+Flat timing over both levels reads setup -410.9 ps and hold -23.9 ps, with
+the L2-to-L3 grant path at -26.3 ps and grant to RAM at +144.4 ps; flat
+clock insertion is 588.9 ps with 131.3 ps of skew at SS; flat utilization is
+53.4% and the SLVT share 18.4%.

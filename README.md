@@ -21,13 +21,16 @@ where its wiring overflows.
 ## Status
 
 The design is not signed off. Both levels have been taken from the RTL of
-commit c0c25b4 to GDS. The partition's `signoff run` (run pf-19) ends SIGNOFF
-OPEN: 26 checks pass, among them every layout, decks, equivalence, crossings,
-netlist-simulation, power and IR check, and three items stay open (output
-setup -6.9 ps, hold -0.7 ps, clock slew 99 ps on seven pins). The top's
-global route overflows in the index file's strip (run top-12), and this
-first pass routed it on with the overflow to reach GDS and sign-off; its
-results are below. Every miss stands in `signoff/pending` with its figure.
+commit c0c25b4 to GDS and through `signoff run`. The partition (run pf-19)
+ends SIGNOFF OPEN: 26 checks pass, among them every layout, decks,
+equivalence, crossings, netlist-simulation, power and IR check, and three
+items stay open (output setup -6.9 ps, hold -0.7 ps, clock slew 99 ps on
+seven pins). The top's global route overflows in the index file's strip, and
+this first pass routed it on regardless (run top-12), so its routing, DRC,
+LVS, IR, timing and clock checks fail with the overflow's shorts and
+detours, and its gate-level runs fail from the all-ones start. Every miss
+stands in `signoff/pending` with its figure. The RTL is not frozen: a clean
+top needs the index file restructured (`runs/first_full_pass.rst`).
 
 ## Targets and results
 
@@ -50,7 +53,8 @@ with extracted parasitics at SS, TT and FF and 5% OCV (`runs/signoff.csv`).
 | Static IR drop, srq_pf | 0.8% at the peak workload | 0.548% (3.8 mV), power 26.8 mW | pf-19 |
 | Routing and decks, srq_pf | no violation | 0 router violations, DRC and LVS clean, equivalence proved | pf-19 |
 | Grant path of the index file alone | 700 ps budget | +194.8 ps slack, no wire | runs/index_file_r6.rst |
-| Routing, srq_top | no overflow, no violation | global route 30,808 over capacity; 186,484 router violations left after two iterations | top-12 |
+| Routing, srq_top | no overflow, no violation | global route 30,808 over capacity; 83,103 router violations and 62,340 shorts at sign-off | top-12 |
+| Static IR drop, srq_top | 1.6% at the peak workload | VDD 0.28%, VDD_PF 0.26%, VSS 6.99% along the row under the partition, on shorted rails | top-12 |
 | Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -410.9 ps (SS, func), hold -23.9 ps (FF); L2 to L3 grant -26.3 ps, grant to RAM +144.4 ps | `make check-flat-timing`, pf-19 and top-12 |
 | Clock insertion and skew over both levels | 350 ps and 80 ps | 588.9 ps and 131.3 ps at SS, 393.5 ps and 93.0 ps at FF | `make check-flat-clock`, pf-19 and top-12 |
 | Flat utilization, SLVT share | 53%, at most 35% | 53.4%, 18.4% of 83,014 cells | `make check-area`, pf-19 and top-12 |
