@@ -246,7 +246,8 @@ refer to ``runs/table.csv``.
        BUFx12 repeaters every 60 to 90 um the pin arrives at about 230 ps
        at the slow corner, and the partition's own tree adds 289 to 380 ps,
        so the 120 ps and 200 ps shares of the 350 ps insertion limit cannot
-       both hold.
+       both hold. Flat over both levels the insertion is 588.9 ps with
+       131.3 ps of skew at the slow corner (runs pf-19 and top-12).
      - serious
      - The partition's clock gate sits under its pin, with repeaters from
        the port, and the top's registers are delayed to the partition's
@@ -263,8 +264,8 @@ refer to ``runs/table.csv``.
      - The north and east channels and the west column take cells at a
        quarter of the density, which leaves room for port buffers and
        clamps.
-     - global route of the top
-     - fixed, rerun
+     - global route of the top (27 nets still crossed in run top-11)
+     - fixed
    * - L3
      - A RAM clock pin hung on a register leaf loaded the leaf so that its
        registers saw 188 ps of clock slew at the typical corner, against
@@ -282,3 +283,34 @@ refer to ``runs/table.csv``.
        SDFHx4.
      - output_setup items of the slack check
      - fixed
+   * - L5
+     - The index file's grant, offer and register-read muxes gather all 48
+       SRQs across a strip 46 um high and 258 um wide, and global routing
+       of the top overflows there by 30,808 (run top-12), mostly on M2 and
+       M4. Routed on regardless, the top has 62,340 shorts.
+     - serious
+     - None yet. The index file's state and muxes need restructuring, or
+       the floorplan a squarer region for it.
+     - global route and routing check of the top
+     - open
+   * - L6
+     - The top's bench simulates the partition as its RTL. From the
+       all-ones start its lane assertions run before the top's reset
+       reaches the partition, since the partition's reset comes from a
+       ``power_ctrl`` register that starts at one (run top-12).
+     - moderate
+     - None yet. The partition's reset should also follow the top's
+       synchronized reset.
+     - gatesim check of the top
+     - open
+   * - L7
+     - In a four-state power-down simulation of the final netlists, the
+       lanes' unreset response-order registers carried unknowns into lane
+       3's requests after a wake, and the scan outputs went unknown once
+       the clamps opened, since the partition's chains end on registers
+       without reset.
+     - moderate
+     - The order registers take a synchronous reset, and the scan outputs
+       are held low outside test mode (commit c0c25b4).
+     - ``make check-power-down`` on the final netlists
+     - fixed, passes

@@ -238,9 +238,10 @@ until the copy ends.
 
 While ``rst_n`` is asserted, ``pm_sleep_ack`` is low, the clamps are
 closed, the partition clock is stopped and the partition reset is held.
-After ``rst_n`` the power controller starts from the sleeping state and
-raises ``pm_sleep_ack`` at the next edge. It stays asleep while the
-synchronized request is high, and otherwise runs the whole wake sequence.
+After ``rst_n`` the power controller starts from the sleeping state. It
+raises ``pm_sleep_ack`` at the next edge if the synchronized request is high
+and stays asleep while it is, and otherwise runs the whole wake sequence
+with ``pm_sleep_ack`` low.
 
 Resets
 ------
@@ -257,7 +258,9 @@ Reset             Effect
                   is asserted. The context RAM and the QP
                   map keep their contents. A ring access that is waiting on
                   the ``clk`` side is performed after the reset ends, and a
-                  write that the reset meets may be performed twice.
+                  write that the reset meets may be performed twice. An
+                  access whose acknowledge the reset meets before the ring
+                  node has taken the reply returns status 0 and data 0.
 ``ring_rst_n``    Resets the ring node on ``ring_clk``. A frame in progress is
                   dropped, and its access may or may not have been
                   performed. Nothing on ``clk`` is reset.

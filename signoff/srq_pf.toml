@@ -81,7 +81,7 @@ model = ["sim/fakeram7_128x64.v"]
 [[allow]]
 what = "constant_output"
 names = ["axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
-reason = "a burst holds at most 32 WQEs, which take 17 beats of 32 bytes when the burst starts on an odd index, so arlen never exceeds 16"
+reason = "a burst takes at most 16 beats of 32 bytes, so arlen never exceeds 15 and its top three bits are tied low"
 
 [[allow]]
 what = "unread_input"
