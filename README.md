@@ -91,6 +91,9 @@ also needs the Debian package `rumur`. Build outputs go to `build/`.
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make index-file-synth` | the index file alone against its grant budget |
 
+`make signoff` has not yet been run whole from a clean checkout; the runs
+named above were made stage by stage with the same targets.
+
 The project's own checks cover what `signoff` does not measure. Each prints
 one result line, fails when an input is missing or a line of its tool's
 output is not understood, and has a `-fault` target that passes only when
