@@ -9,10 +9,10 @@ foreach {block view} $block_lefs {
   lappend streams [file dirname $view]/6_final.gds
 }
 
-# the rams have no layout in the kit and stay black boxes
+# the rams have no layout in the kit and stay black boxes, a block's rams too
 exec klayout -zz -r flow/lib/stream.py -rd tech=$platform_dir/KLayout/asap7.lyt -rd design=$design \
   -rd definition=$out/6_final.def -rd lefs=[join $lefs] -rd streams=[join $streams] \
-  -rd black_boxes=[join $rams] -rd output=$out/6_final.gds >@ stdout 2>@ stderr
+  -rd black_boxes=[join $ram_names] -rd output=$out/6_final.gds >@ stdout 2>@ stderr
 
 # picture of the routed layout
 set die [exec awk {/^DIEAREA/ {print $7, $8; exit}} $out/6_final.def]
