@@ -520,7 +520,8 @@ clamps are placed in the channels beside the partition. Inputs of the
 partition are not clamped. The partition clock comes from an always-on
 ``clock_gate`` in the top, whose enable is the power controller's clock
 enable register or ``test_mode``, and whose test enable is ``scan_en``. The
-partition reset comes from a power controller register.
+partition reset is a power controller register ANDed with the top's
+synchronized reset, so that it asserts as soon as the top's reset does.
 
 Every output register of the partition has a synchronous reset, so its value
 is known before the clamps open. Top registers load partition data only

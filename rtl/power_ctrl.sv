@@ -198,10 +198,11 @@ module power_ctrl (
   assign map_hold = (state == POWER_WAKE_RESET) | (state == POWER_WAKE_COPY);
   assign map_live = (state == POWER_RUN) | (state == POWER_DRAIN) | (state == POWER_BIST_DRAIN);
 
-  // scan holds the partition open, clocked and under the top reset
+  // scan holds the partition open, clocked and under the top reset; outside test mode the
+  // partition's reset also follows the top's, which asserts before the release register is reset
   assign clamp_open = clamp_q | test_mode;
   assign pf_clock_enable = clock_q | test_mode;
-  assign pf_rst_n = test_mode ? rst_n : release_q;
+  assign pf_rst_n = test_mode ? rst_n : (release_q & rst_n);
 
   // map copy, one context word read and four map entries written per step
   always_ff @(posedge clk) begin
