@@ -396,12 +396,17 @@ module lane_frontend (
       .clk_gated   (buffer_clk[i])
     );
 
-    always_ff @(posedge buffer_clk[i]) begin
+    // the order tag runs on the free clock: it lies with the lane's control logic, far from the
+    // data flops that the gate serves
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         order <= 3'd0;
-      end else begin
+      end else if (buffer_load[i]) begin
         order <= flight_order;
       end
+    end
+
+    always_ff @(posedge buffer_clk[i]) begin
       data <= read_data;
     end
 
