@@ -299,10 +299,12 @@ refer to ``runs/table.csv``.
        reaches the partition, since the partition's reset comes from a
        ``power_ctrl`` register that starts at one (run top-12).
      - moderate
-     - None yet. The partition's reset should also follow the top's
-       synchronized reset.
+     - The partition's reset is the power controller's release register
+       ANDed with the top's synchronized reset, which asserts as soon as
+       ``rst_n`` does (commit cc8ea0c).
      - gatesim check of the top
-     - open
+     - fixed in the RTL; the top's gate-level runs are judged in the next
+       ``signoff run`` of the top
    * - L7
      - In a four-state power-down simulation of the final netlists, the
        lanes' unreset response-order registers carried unknowns into lane

@@ -58,6 +58,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan shift the reset synchronizers are bypassed and the tester holds both resets steady"
 
+# partition outputs that are constant
+[[crossing]]
+scheme = "static"
+from = ["u_pf.axi_arlen"]
+to = ["axi_arlen"]
+reason = "bits 7 to 5 of the partition's burst length are tied low, since a burst is at most 16 beats, so the flat netlist sees a source without a clock"
+
 # power manager
 [[crossing]]
 scheme = "synchroniser"
@@ -65,13 +72,6 @@ from = ["pm_sleep_req"]
 reason = "the board's power manager is asynchronous to clk, so its request enters through a two-flop synchronizer"
 
 # ring register access handshake
-[[crossing]]
-scheme = "other"
-from = ["u_ring.tx_data"]
-to = ["u_context.ring_map_entry", "u_context.ring_map_qpn"]
-modes = ["mbist"]
-reason = "while the memory test runs, ring accesses to the context ram wait, so the map write registers never load from the frame"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request", "u_ring.acknowledge"]

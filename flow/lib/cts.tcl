@@ -50,6 +50,7 @@ if {$balance_block ne ""} {
   $block_gate_clock connect $block_root
 }
 array unset tree_roots
+split_far_sinks 40 [lindex $clock_buffers 0]
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

@@ -23,6 +23,11 @@ set areas [open $out/synth_area.txt w]
 puts $areas [format "cell_area_um2 %.1f\nram_area_um2 %.1f" $cell_area $ram_area]
 close $areas
 
+# The mapper's buffers go, and repair buffers the nets that need it from their placed loads. Placed
+# as the mapper left them, they took the top's global route from 594,059 to 707,643 um of wire and
+# from 1,678 to 26,738 overflowing cells (placed top of run top-12, five iterations each).
+remove_buffers
+
 source flow/$level/floorplan.tcl
 check_macros
 

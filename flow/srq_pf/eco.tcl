@@ -1,4 +1,5 @@
-# hold margin kept inside the partition, since flat timing reads 4 to 6 ps worse than the block alone
+# hold margin kept inside the partition, since flat timing reads 4 to 6 ps worse than the block alone;
+# 15 ps took 5,098 hold buffers at the tree and left hold no better after the ECO's new route (run pf-20)
 set hold_margin_ps 10
 
 # detailed routing starts only above these functional setup and hold slacks at global route

@@ -21,9 +21,11 @@ if {[info exists pins_only]} {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# outline
+# Outline: the ram row's width, and a height that leaves the lanes' strip about half filled. At
+# 119.88 um the top's strip under the partition was 46 um high and its global route overflowed
+# (runs top-12 and top-13), so the partition gave up 4 um: 2 um of its south strip, 2 of its north.
 set width 240.030
-set height 119.880
+set height 115.560
 set margin 0.540
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
@@ -38,7 +40,7 @@ lassign $size(ring) ring_width ring_height
 lassign $size(map) map_width map_height
 
 # ram row, from west to east: map stacks, banks 0 to 3, refill engine
-set south_strip 10.0
+set south_strip 8.0
 set map_channel 6.0
 set bank_channel 8.0
 set gap 4.0

@@ -8,16 +8,6 @@ set route_hold_floor_ps -15
 set strong_output_ports {}
 set strong_scan_flop SDFHx4_ASAP7_75t_SL
 
-# The first full pass routes on with whatever overflow global routing leaves in the index file's
-# strip, ends detailed routing after its second iteration (the first took about 25 minutes with
-# 53,000 violations open) and skips the ECO's second route, so that the top reaches GDS and
-# sign-off with its routing faults listed.
-set allow_congestion 1
-set congestion_iterations 10
-set route_end_iteration 1
-set eco_reroute 0
-
-# the overflowing strip's detours left setup at -118 ps at global route (run top-12), and this pass
-# routes on regardless
-set route_setup_floor_ps -250
-set route_hold_floor_ps -100
+# With the synthesis buffers removed, global routing of the placed top overflowed by 1,678 after
+# five iterations, against 26,738 with them (trial on the placed databases of run top-12), so the top
+# routes with the stock settings again: no overflow allowed and the floors above.
