@@ -53,3 +53,20 @@ top-12 rtl of c0c25b4 unpadded,srq_top,place,-69.0,-69.2,48.9,25.2,,,43299,5661.
 top-12 rtl of c0c25b4 unpadded,srq_top,cts,5.2,0.0,5.2,4.0,,,45571,5977.6,first_full_pass.rst
 top-12 rtl of c0c25b4 unpadded,srq_top,grt,-193.8,-2510.3,-193.8,-33.4,30808,,48301,6232.8,first_full_pass.rst
 top-12 rtl of c0c25b4 unpadded,srq_top,final,-410.9,-14579.8,-410.9,-23.9,30808,186484,48301,6232.8,first_full_pass.rst
+pf-20 buffers removed and hold margin 15,srq_pf,place,-7.8,-418.1,0.1,9.0,,,26495,3618.0,second_pass.rst
+pf-20 buffers removed and hold margin 15,srq_pf,cts,4.6,0.0,4.6,10.4,,,36253,4443.3,second_pass.rst
+pf-20 buffers removed and hold margin 15,srq_pf,grt,-31.2,-458.0,-31.2,-7.5,0,,36704,4476.7,second_pass.rst
+pf-20 buffers removed and hold margin 15,srq_pf,eco,-17.6,-85.3,-17.6,-8.4,0,0,36704,4476.7,second_pass.rst
+pf-20 buffers removed and hold margin 15,srq_pf,final,-30.6,-269.6,-30.6,-3.7,0,0,,,second_pass.rst
+pf-21 4 um lower,srq_pf,place,-9.3,-361.6,-0.4,9.1,,,26660,3662.8,second_pass.rst
+pf-21 4 um lower,srq_pf,cts,-10.9,-11.5,-10.9,8.1,,,33571,4284.0,second_pass.rst
+pf-21 4 um lower,srq_pf,grt,-31.1,-55.5,-31.1,-3.7,0,,34439,4348.6,second_pass.rst
+pf-21 4 um lower,srq_pf,eco,-11.4,-12.1,-11.4,-0.2,0,0,34439,4348.6,second_pass.rst
+pf-21 4 um lower,srq_pf,final,-16.3,-92.1,-16.3,-18.8,0,0,,,second_pass.rst
+top-13 trial A buffers removed,srq_top,place,-63.9,-93.8,68.1,25.2,,,42708,5600.8,second_pass.rst
+top-13 trial A buffers removed,srq_top,cts,10.8,0.0,10.8,2.2,,,45314,5943.6,second_pass.rst
+top-13 trial A buffers removed,srq_top,grt,,,,,2202,,,,second_pass.rst
+top-13 trial B west column and less reserve,srq_top,place,-44.0,-75.1,43.6,31.4,,,42115,5545.2,second_pass.rst
+top-13 trial B west column and less reserve,srq_top,cts,16.1,0.0,16.1,-1.6,,,44843,5896.7,second_pass.rst
+top-13 trial B west column and less reserve,srq_top,grt,,,,,1861,,,,second_pass.rst
+top-13 trial C registers held by SRQ,srq_top,place,,,,,80915,,,,second_pass.rst

@@ -8,6 +8,10 @@ set route_hold_floor_ps -15
 set strong_output_ports {}
 set strong_scan_flop SDFHx4_ASAP7_75t_SL
 
-# With the synthesis buffers removed, global routing of the placed top overflowed by 1,678 after
-# five iterations, against 26,738 with them (trial on the placed databases of run top-12), so the top
-# routes with the stock settings again: no overflow allowed and the floors above.
+# With the synthesis buffers removed, global routing of the top still overflowed by 1,861 to 2,202
+# cells after 50 iterations, under the partition's grant pins (trials on run top-13's placement), so
+# this pass routes on from 20 iterations and lets detailed routing resolve what it can.
+set allow_congestion 1
+set congestion_iterations 20
+set route_setup_floor_ps -150
+set route_hold_floor_ps -40

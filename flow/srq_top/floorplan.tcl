@@ -95,15 +95,15 @@ foreach {inst halo} [list $partition $partition_halo $context $ram_halo] {
   $inst setPlacementStatus FIRM
 }
 
-# The channels beside the partition hold its port buffers and clamps. Index logic that the placer
-# spread into them reached the strip only across the partition, where routing has no tracks
-# (11,591 global-route cells over capacity in a trial), so they take cells at a quarter density.
+# The north and east channels hold the partition's port buffers and clamps. Index logic that the
+# placer spread into them reached the strip only across the partition, where routing has no tracks
+# (11,591 global-route cells over capacity in a trial), so they take cells at a quarter density. The
+# west column joins the strip at its west end, and index logic there routes down the column.
 set partition_top [expr {$partition_y + $partition_height}]
 set partition_east [expr {$partition_x + $partition_width}]
 foreach {x0 y0 x1 y1} [list \
     0 $partition_top $width $height \
-    $partition_east $partition_y $width $partition_top \
-    0 $partition_y $partition_x $partition_top] {
+    $partition_east $partition_y $width $partition_top] {
   create_blockage -region [list $x0 $y0 $x1 $y1] -max_density 25
 }
 

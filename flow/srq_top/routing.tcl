@@ -1,4 +1,5 @@
-# The index file fills a strip 46 um high under the partition, and its grant and offer muxes ran
-# 10 to 20% over the horizontal tracks that global routing left after the partition's reserve.
-set_global_routing_layer_adjustment M2-M3 0.15
-set_global_routing_layer_adjustment M4-M7 0.10
+# The index file fills a strip under the partition, and its grant muxes gather under the partition's
+# grant pins, where global routing ran over the horizontal tracks (runs top-12 and top-13). Less
+# reserve on every layer left 1,861 cells over capacity against 2,202 (trial on top-13's placement).
+set_global_routing_layer_adjustment M2-M3 0.10
+set_global_routing_layer_adjustment M4-M7 0.05

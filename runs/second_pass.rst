@@ -1,0 +1,104 @@
+Second pass: the top's congestion
+=================================
+
+This pass went after the top's global-route overflow of the first pass
+(run top-12, 30,808 cells over capacity in the index file's strip) and the
+partition's three open items of run pf-19. Figures named "flow" come from
+the flow's own reports (OpenROAD, slow and fast corners, 5% derate);
+"estimate" means a five-iteration ``global_route -allow_congestion`` on a
+placed database, without clock tree or repair, run by hand in a scratch
+folder. Trials ran from scratch copies of the partition's pf-19 views.
+
+Synthesis buffers
+-----------------
+
+Yosys's mapping script ends with ``buffer -c``, and the top's netlist held
+4,211 ``BUFx2`` cells. Placed where the mapper left them, they stretched the
+index file's nets. Removing them at the floorplan and letting repair buffer
+the placed nets changed the estimate of the placed top as follows::
+
+    placed top of run top-12, buffers kept      wire 707,643 um   overflow 26,738
+    same netlist, 4,607 buffers removed         wire 594,059 um   overflow  1,678
+    and the partition 12 um lower (fake LEF)    wire 583,584 um   overflow    479
+
+Other synthesis scripts changed little: the index file alone came to 37,214
+cells with the Kogge-Stone adder map and ABC's speed script, 37,171 with the
+default adder map, and 38,865 and 39,890 with ABC's area script (grant-path
+slack 188 to 230 ps against 700 ps, no wire). The flow now removes the
+mapper's buffers at the floorplan of both levels.
+
+Trials on the top (top-13)
+--------------------------
+
+With the buffers removed, the top went through the clock tree and global
+routing (50 iterations, no overflow allowed) twice:
+
+=====================================  ========  ======  ======  ========
+Trial                                  Setup at  Hold    Wire    Overflow
+                                       the tree  (flow)  usage   at 50
+=====================================  ========  ======  ======  ========
+A, buffers removed                     +10.8 ps  +2.2    43.9%   2,202
+B, and west column open, less reserve  +16.1 ps  -1.6    41.9%   1,861
+=====================================  ========  ======  ======  ========
+
+The overflow lay between x = 80 and 130 um over the whole height of the
+strip, on the horizontal layers M2, M4 and M6. Two findings explain it:
+
+- The partition's grant pins (``ix_req_*``, ``ix_gnt_status``,
+  ``ix_gnt_valid``) sit between x = 54 and 125 um at the top, and
+  ``ix_gnt_slot`` between 113 and 170 um. The lane muxes of all 48 SRQs
+  and the predecoded lane numbers that every SRQ reads converge there. The
+  64 ``ix_offer_context`` pins, whose data comes from the context RAM at
+  the strip's east end, are spread over the partition's whole south edge.
+- The placer spread the 77 registers of each SRQ over about 190 um of the
+  strip (for every SRQ, the mean x lay between 107 and 140 um, the extremes
+  at about 10 and 210 um), so that each SRQ's control nets run the strip's
+  width. 2,329 nets crossed the cut at x = 120 um and 718 the cut at 40 um.
+
+Three attempts to keep each SRQ together failed:
+
+- a region a column for four SRQs: ``GPL-0301``, since regions keep all
+  other cells out, and with narrow spines of 4.5 um ``GPL-0307`` (the
+  regions' density is counted below zero);
+- each SRQ's registers held on a grid in a block of 9.7 x 22.7 um during the
+  timing-driven pass: ``GPL-0305`` (divergence);
+- only each SRQ's 16 consumer-index registers held at its block's centre:
+  placement finished, and the estimate rose to 80,915.
+
+The top of this pass (run top-14) therefore keeps trial B's settings and
+routes on from 20 global-route iterations. A clean top needs the
+partition's grant and offer pins spread along its south edge in the order
+of the index file's logic, or the index file's per-SRQ logic kept in one
+place (a module a SRQ, placed by region), which the next pass takes up.
+
+Partition, run pf-20
+--------------------
+
+The partition ran with the buffers removed, far clock sinks split onto a
+buffer of their own, a hold margin of 15 ps, and the registers of the
+index-interface outputs clocked one buffer ahead of their leaf. The last
+change loaded the tree's trunk nets and moved the clock later: 273 to
+423 ps at the slow corner, against 256 to 325 ps in pf-19. The margin of
+15 ps took 5,098 hold buffers at the tree. Flow, final: setup -30.6 ps,
+hold -3.7 ps. Both changes were taken back.
+
+Partition, run pf-21
+--------------------
+
+The RTL of commit 398a3f8 clocks the reorder buffers' order tags from the
+free clock: they lie with the lane's control logic, 100 um from the data
+flops' clock gate, and took 99 ps of clock slew in pf-19 and 451 ps of
+insertion in pf-20. The partition is 4 um lower (115.56 um), 2 um from
+each of its south and north strips, for the top's strip. Its clock runs 256
+to 328 ps from the pin at the slow corner (mean 288 ps). Flow figures::
+
+    cts     setup -10.9 ps   hold  +8.1 ps   33,571 cells
+    grt     setup -31.1 ps   hold  -3.7 ps   no overflow
+    eco in  setup -11.4 ps   hold  -0.2 ps   0 router violations
+    final   setup -16.3 ps   hold -18.8 ps   0 router violations
+
+The ECO's repair and its new route from a new global route left setup at
+-16.3 ps (lane 1's queue slots, from the banks' held RAM numbers) and hold
+at -18.8 ps, on scan-in pins of shift paths. A second ECO round, or a
+detailed route that keeps the untouched nets' guides, is the next step for
+the partition.
