@@ -102,3 +102,27 @@ The ECO's repair and its new route from a new global route left setup at
 at -18.8 ps, on scan-in pins of shift paths. A second ECO round, or a
 detailed route that keeps the untouched nets' guides, is the next step for
 the partition.
+
+Top, run top-14
+---------------
+
+On the partition of run pf-21, 4 um lower, the strip is 50.8 um high.
+With trial B's settings the top's global route came down to 177 cells over
+capacity after 20 iterations (wire 632,441 um, 31.2% of the tracks)::
+
+    M2   509432   235660   46.26%   2 / 0 /  52
+    M4   539779   227607   42.17%   2 / 0 /  93
+    M6   354351   113897   32.14%   1 / 0 /  24
+    Total                           7 / 0 / 177
+
+Timing did not follow. The clock nets had routed through the strip with
+the signals, and the top's registers, 437 to 511 ps from the clock port at
+the tree (slow corner), read 491 to 720 ps at global route. Repair left
+setup at -95.2 ps and hold at -114.8 ps on scan-in pins of the index file,
+and the route stage stopped under its hold floor of -40 ps::
+
+    Error: route.tcl, 21 global route left setup -95.2 ps and hold -114.8 ps, under the floors of -150 and -40 ps
+
+The next run routes the clock nets on M4 to M7, where M5 and M7 ran under
+16% full, and leaves the hold misses of global route to the ECO on the
+routed wires.

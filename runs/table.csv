@@ -70,3 +70,6 @@ top-13 trial B west column and less reserve,srq_top,place,-44.0,-75.1,43.6,31.4,
 top-13 trial B west column and less reserve,srq_top,cts,16.1,0.0,16.1,-1.6,,,44843,5896.7,second_pass.rst
 top-13 trial B west column and less reserve,srq_top,grt,,,,,1861,,,,second_pass.rst
 top-13 trial C registers held by SRQ,srq_top,place,,,,,80915,,,,second_pass.rst
+top-14 partition pf-21,srq_top,place,-278.4,-280.1,91.3,20.3,,,42046,5534.6,second_pass.rst
+top-14 partition pf-21,srq_top,cts,48.0,0.0,48.0,2.2,,,44395,5851.6,second_pass.rst
+top-14 partition pf-21,srq_top,grt,-95.2,-505.2,-95.2,-114.8,177,,46304,6007.7,second_pass.rst
