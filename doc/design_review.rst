@@ -119,8 +119,8 @@ need the clock trees, routing or the final netlist, and have not run.
        RAMs with keep-outs were taller than the 84 um row, and neither level
        reads 53% when the partition counts as one macro.
      - minor
-     - Partition of 240.03 x 119.88 um set by the RAM row, map RAMs abutted
-       in stacks under one keep-out, die derived from the synthesized area
+     - Partition of 240.03 x 119.88 um (115.56 um since run pf-21) set by
+       the RAM row, map RAMs abutted in stacks under one keep-out, die derived from the synthesized area
        at 53% measured flat.
      - ``make check-floorplan``
      - passes at run top-5 (``SRQ_COUNT`` 64), 50.0% flat at placement
@@ -261,9 +261,10 @@ refer to ``runs/table.csv``.
        partition, which has no tracks for the top, and 11,591 global-route
        cells ran over capacity there (trial top-10).
      - serious
-     - The north and east channels and the west column take cells at a
-       quarter of the density, which leaves room for port buffers and
-       clamps.
+     - The north and east channels take cells at a quarter of the
+       density, which leaves room for port buffers and clamps. The west
+       column joins the strip at its end and is open to the index file
+       since run top-14.
      - global route of the top (27 nets still crossed in run top-11)
      - fixed
    * - L3
@@ -289,10 +290,15 @@ refer to ``runs/table.csv``.
        of the top overflows there by 30,808 (run top-12), mostly on M2 and
        M4. Routed on regardless, the top has 62,340 shorts.
      - serious
-     - None yet. The index file's state and muxes need restructuring, or
-       the floorplan a squarer region for it.
+     - The mapper's buffers are removed at the floorplan, the partition is
+       4 um lower, the west column takes index logic, and global routing
+       keeps less reserve: 177 cells over capacity after 20 iterations
+       (run top-14). Left: the grant pins of all four lanes sit within
+       116 um of the partition's south edge and the offer context's pins
+       along its whole width, and the placer spreads each SRQ's registers
+       over about 190 um (runs/second_pass.rst).
      - global route and routing check of the top
-     - open
+     - open, reduced
    * - L6
      - The top's bench simulates the partition as its RTL. From the
        all-ones start its lane assertions run before the top's reset

@@ -704,7 +704,7 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle derived from the synthesized design (see Die and
-utilization). The partition, 240.03 x 119.88 um, sits in the northeast
+utilization). The partition, 240.03 x 115.56 um, sits in the northeast
 corner with a channel of 6 um to the north edge and 8 um to the east edge.
 The north channel holds the lane port buffers and clamps, and the east
 channel those of AXI. The always-on logic fills the strip south of the
@@ -853,10 +853,11 @@ Core margin         0.54         east edge
 Partition           240.03       4,445 sites of 0.054 um
 ==================  ===========  ==========================================
 
-The height is the 84 um row, a south strip of 10 um from the partition edge
-for the index-interface registers and a north strip of about 25 um for the
-lanes, the arbiter and the crossbar's output registers, 119.88 um or 444
-rows. The stacked map RAMs are 84.0 um high, the height of a ring RAM, so
+The height is the 84 um row, a south strip of 8 um from the partition edge
+for the index-interface registers and a north strip of about 23 um for the
+lanes, the arbiter and the crossbar's output registers, 115.56 um or 428
+rows. The partition gave up 4 um of the 119.88 um first planned, so that
+the index file's strip below it is 50.8 um high. The stacked map RAMs are 84.0 um high, the height of a ring RAM, so
 one keep-out serves each stack.
 
 Clock
