@@ -126,3 +126,24 @@ and the route stage stopped under its hold floor of -40 ps::
 The next run routes the clock nets on M4 to M7, where M5 and M7 ran under
 16% full, and leaves the hold misses of global route to the ECO on the
 routed wires.
+
+Top, run top-15
+---------------
+
+With the clock nets on M4 to M7 the registers still read 471 to 736 ps at
+global route (slow corner), and repair left setup at -165.4 ps and hold at
+-115.8 ps (473 cells over capacity after the repair's incremental route).
+The latest registers are those of the SRQs' gated clocks: the placer
+spreads each SRQ's registers over most of the strip, the tree builder's
+leaves under each SRQ's clock gate reach registers 40 um and more from
+their buffer, and the flow had split 135 such leaves onto buffers of their
+own, each at the end of a long wire::
+
+    clock: 7 of 16 sinks of clknet_2_2__leaf_u_index\/srq\[6\].index_clk split off at 190.1 21.7
+    hold/FF: u_index/srq[37].stopped (clock 302 ps) to u_index/srq[6].landed_held[0]/SI (clock 557 ps): -115.8 ps
+
+The worst setup path was a register read whose select net, a buffer driving
+15 loads across the strip, took 378 ps. The next run keeps the tree
+builder's leaves at the top (the split stays in the partition, where it
+served three outlying registers) and routes with floors of -250 ps (setup)
+and -150 ps (hold), leaving both to the ECO on the routed wires.

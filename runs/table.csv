@@ -73,3 +73,5 @@ top-13 trial C registers held by SRQ,srq_top,place,,,,,80915,,,,second_pass.rst
 top-14 partition pf-21,srq_top,place,-278.4,-280.1,91.3,20.3,,,42046,5534.6,second_pass.rst
 top-14 partition pf-21,srq_top,cts,48.0,0.0,48.0,2.2,,,44395,5851.6,second_pass.rst
 top-14 partition pf-21,srq_top,grt,-95.2,-505.2,-95.2,-114.8,177,,46304,6007.7,second_pass.rst
+top-15 clock nets on M4 to M7,srq_top,cts,48.0,0.0,48.0,2.2,,,44395,5851.6,second_pass.rst
+top-15 clock nets on M4 to M7,srq_top,grt,-165.4,-2981.1,-165.4,-115.8,473,,45818,5973.2,second_pass.rst

@@ -27,3 +27,10 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth] / 2}] [expr {$pin_y - 3 * $dbu}]
   $gate setPlacementStatus PLACED
 }
+
+# Each SRQ's gated clock reaches registers over most of the strip, and splitting the far sinks of its
+# leaves onto buffers of their own (135 leaves) took the top's registers to 471-736 ps at global
+# route, against 437-511 ps at the tree (run top-15). The top keeps the tree builder's leaves.
+proc split_far_sinks {args} {
+  puts "clock: far sinks stay on their leaves at this level"
+}

@@ -11,8 +11,9 @@ set strong_scan_flop SDFHx4_ASAP7_75t_SL
 # With the synthesis buffers removed, global routing of the top still overflowed by 1,861 to 2,202
 # cells after 50 iterations, under the partition's grant pins (trials on run top-13's placement), so
 # this pass routes on from 20 iterations and lets detailed routing resolve what it can. Hold misses
-# at global route (-114.8 ps on scan-in pins in run top-14) are left to the ECO on the routed wires.
+# at global route (-114.8 ps on scan-in pins in run top-14) and setup misses (-165.4 ps on a register
+# read whose select net detoured, run top-15) are left to the ECO on the routed wires.
 set allow_congestion 1
 set congestion_iterations 20
-set route_setup_floor_ps -150
+set route_setup_floor_ps -250
 set route_hold_floor_ps -150
