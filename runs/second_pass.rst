@@ -147,3 +147,26 @@ The worst setup path was a register read whose select net, a buffer driving
 builder's leaves at the top (the split stays in the partition, where it
 served three outlying registers) and routes with floors of -250 ps (setup)
 and -150 ps (hold), leaving both to the ECO on the routed wires.
+
+Top, run top-16
+---------------
+
+With the tree builder's leaves kept, the top's registers ran 440 to 475 ps
+at the tree and 471 to 607 ps at global route (slow corner). Global routing
+left 436 cells over capacity after the repair's incremental route, with
+setup at -142.1 ps and hold at -93.2 ps. Detailed routing did not converge::
+
+    [INFO DRT-0199]   Number of violations = 120747.    (first pass)
+    [INFO DRT-0199]   Number of violations = 91606.     (iteration 1)
+    [INFO DRT-0199]   Number of violations = 94289.     (iteration 2)
+
+    Viol/Layer     M2     M3     M4     M5     M6
+    Short       12845   4975   7372   1056    984
+    eolKeepOut  15171   8570  13374   3145   1107
+
+Global routing with 5% and 10% of reserve had shown a nearly routable strip
+that detailed routing could not realize: the violations spread over the
+whole strip, on every layer from M2 to M6. The run was stopped in its third
+iteration. The top of this pass (run top-17) routes the same database on
+with two iterations, as run top-12 did, to reach GDS and sign-off with the
+routing faults listed.

@@ -75,3 +75,6 @@ top-14 partition pf-21,srq_top,cts,48.0,0.0,48.0,2.2,,,44395,5851.6,second_pass.
 top-14 partition pf-21,srq_top,grt,-95.2,-505.2,-95.2,-114.8,177,,46304,6007.7,second_pass.rst
 top-15 clock nets on M4 to M7,srq_top,cts,48.0,0.0,48.0,2.2,,,44395,5851.6,second_pass.rst
 top-15 clock nets on M4 to M7,srq_top,grt,-165.4,-2981.1,-165.4,-115.8,473,,45818,5973.2,second_pass.rst
+top-16 tree builder's leaves kept,srq_top,cts,48.0,0.0,48.0,-0.2,,,43981,5817.5,second_pass.rst
+top-16 tree builder's leaves kept,srq_top,grt,-142.1,-4178.5,-142.1,-93.2,436,,45370,5936.0,second_pass.rst
+top-16 tree builder's leaves kept,srq_top,route,,,,,436,94289,45370,5936.0,second_pass.rst

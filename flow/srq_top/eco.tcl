@@ -17,3 +17,9 @@ set allow_congestion 1
 set congestion_iterations 20
 set route_setup_floor_ps -250
 set route_hold_floor_ps -150
+
+# Detailed routing of run top-16 did not converge (120,747, 91,606 and 94,289 violations after its
+# first three iterations, about 10 minutes each), so this pass ends it after its second iteration
+# and skips the ECO's new route, to reach GDS and sign-off with the routing faults listed.
+set route_end_iteration 1
+set eco_reroute 0
