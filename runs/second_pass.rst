@@ -170,3 +170,15 @@ whole strip, on every layer from M2 to M6. The run was stopped in its third
 iteration. The top of this pass (run top-17) routes the same database on
 with two iterations, as run top-12 did, to reach GDS and sign-off with the
 routing faults listed.
+
+Top, run top-17
+---------------
+
+The same netlist and placement as top-16 went through the tree and global
+routing again. Before repair the figures matched top-16 within 1.2 ps
+(setup -105.4 ps, hold -67.4 ps), but repair on the global routes left setup
+at -390.4 ps and hold at -126.4 ps, against -142.1 ps and -93.2 ps in
+top-16, and the route stage stopped under its setup floor of -250 ps.
+Global routing of this congested strip does not repeat exactly, and repair
+on its detours is not a guide to the routed result. The next run (top-18)
+routes on regardless, with two detailed iterations and no ECO route.
