@@ -309,8 +309,8 @@ refer to ``runs/table.csv``.
        ANDed with the top's synchronized reset, which asserts as soon as
        ``rst_n`` does (commit cc8ea0c).
      - gatesim check of the top
-     - fixed in the RTL; the top's gate-level runs are judged in the next
-       ``signoff run`` of the top
+     - fixed: every gate-level run of the top passes from three seeds and
+       all-ones (run top-18)
    * - L7
      - In a four-state power-down simulation of the final netlists, the
        lanes' unreset response-order registers carried unknowns into lane

@@ -182,3 +182,21 @@ top-16, and the route stage stopped under its setup floor of -250 ps.
 Global routing of this congested strip does not repeat exactly, and repair
 on its detours is not a guide to the routed result. The next run (top-18)
 routes on regardless, with two detailed iterations and no ECO route.
+
+Top, run top-18
+---------------
+
+The tree and global routing ran a third time on the same placement (444
+cells over capacity, setup -390.4 ps and hold -126.4 ps after repair), and
+detailed routing ended after two iterations, as in run top-12, with no ECO
+route::
+
+    [INFO DRT-0199]   Number of violations = 120038.
+    [INFO DRT-0199]   Number of violations = 90327.
+
+The flow's final report reads setup -459.8 ps at SS and hold -90.3 ps at
+FF. The top's registers run 472 to 601 ps from the clock port at SS, and
+the partition's 422 to 498 ps. Over both levels (``make check-flat-clock``,
+pf-21 and top-18) insertion is 600.9 ps and skew 177.3 ps at SS, 408.1 ps
+and 135.0 ps at FF; ``make check-area`` reads 53.1% flat utilization and
+18.7% SLVT of 79,975 cells.

@@ -25,16 +25,16 @@ srq_top,bench_peak_end_ns,33011.9
 srq_top,bench_peak_start_ns,28012.9
 srq_top,bench_refill_wqe_per_cycle,2
 srq_top,bench_spread_wqe_per_cycle,2.733
-srq_top,cell_area_um2,6232.8
-srq_top,core_area_um2,44603.3
-srq_top,die_area_um2,45070.1
-srq_top,excepted_endpoints,9806
+srq_top,cell_area_um2,5935.98
+srq_top,core_area_um2,44324.4
+srq_top,die_area_um2,44789.8
+srq_top,excepted_endpoints,9828
 srq_top,exceptions,12
-srq_top,hold_slack_ns,-0.023858
+srq_top,hold_slack_ns,-0.090265
 srq_top,max_delays_ns,1.25
 srq_top,period_ns,1.25
-srq_top,power_mw,33.955
-srq_top,setup_slack_ns,-0.410856
-srq_top,synth_cells,42868
-srq_top,timed_endpoints,39747
-srq_top,wire_length_um,645663
+srq_top,power_mw,33.7358
+srq_top,setup_slack_ns,-0.459801
+srq_top,synth_cells,42250
+srq_top,timed_endpoints,39758
+srq_top,wire_length_um,552962

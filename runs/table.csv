@@ -79,3 +79,5 @@ top-16 tree builder's leaves kept,srq_top,cts,48.0,0.0,48.0,-0.2,,,43981,5817.5,
 top-16 tree builder's leaves kept,srq_top,grt,-142.1,-4178.5,-142.1,-93.2,436,,45370,5936.0,second_pass.rst
 top-16 tree builder's leaves kept,srq_top,route,,,,,436,94289,45370,5936.0,second_pass.rst
 top-17 route ends after two iterations,srq_top,grt,-390.4,-11890.1,-390.4,-126.4,,,45367,5936.0,second_pass.rst
+top-18 routed on with two iterations,srq_top,grt,-390.4,-11890.1,-390.4,-126.4,444,,45367,5936.0,second_pass.rst
+top-18 routed on with two iterations,srq_top,final,-459.8,-23523.5,-459.8,-90.3,444,90327,45367,5936.0,second_pass.rst

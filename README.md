@@ -14,30 +14,34 @@ configuration ring node, power controller, clamps). It holds 48 SRQs
 
 ![srq_top after routing](runs/srq_top_routed.png)
 
-The picture is the routed top of run top-12 (M2 to M7 in colour), with the
+The picture is the routed top of run top-18 (M2 to M7 in colour), with the
 partition in the north and east and the index file in the south strip,
-where its wiring overflows.
+where its wiring still overflows detailed routing.
 
 ## Status
 
 The design is not signed off. Both levels have been taken from the RTL of
-commit c0c25b4 to GDS and through `signoff run`. The partition (run pf-19)
-ends SIGNOFF OPEN: 26 checks pass, among them every layout, decks,
-equivalence, crossings, netlist-simulation, power and IR check, and three
-items stay open (output setup -6.9 ps, hold -0.7 ps, clock slew 99 ps on
-seven pins). The top's global route overflows in the index file's strip, and
-this first pass routed it on regardless (run top-12), so its routing, DRC,
-LVS, IR, timing and clock checks fail with the overflow's shorts and
-detours, and its gate-level runs fail from the all-ones start. Every miss
-stands in `signoff/pending` with its figure. The RTL is not frozen: a clean
-top needs the index file restructured (`runs/first_full_pass.rst`).
+commit 398a3f8 to GDS and through `signoff run`. The partition (run pf-21)
+fails only its slack check: setup -11.1 ps on 14 endpoints and hold
+-18.8 ps on 56 scan-in pins, both left by the ECO's new route; its 26 other
+checks pass, among them every layout, decks, equivalence, crossings,
+netlist-simulation, clock, power and IR check. The top's global route came
+down from 30,808 overflowing cells (run top-12) to 444 (run top-18), but
+detailed routing does not converge in the index file's strip (94,289
+violations in its second iteration, run top-16), so this pass routed the
+top on with two iterations to reach GDS and sign-off with its routing
+faults listed. Every miss stands in `signoff/pending` with its figure. The
+RTL is not frozen: the index file's placement (each SRQ's registers spread
+over most of the strip) and the partition's grant pins are the next steps
+(`runs/second_pass.rst`).
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/table.csv`, records in
-`runs/`). "bench", "coverage" and "mutants" are `signoff run` at commit
-c0c25b4; "pf-19" is `signoff run signoff/srq_pf.toml` on that run's layout,
-with extracted parasitics at SS, TT and FF and 5% OCV (`runs/signoff.csv`).
+`runs/`). "pf-21" and "top-18" are `signoff run signoff/NAME.toml --record`
+on those runs' layouts (RTL of commit 398a3f8), with extracted parasitics
+at SS, TT and FF and 5% OCV (`runs/signoff.csv`); "bench", "coverage" and
+"mutants" are their RTL checks.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -45,28 +49,29 @@ with extracted parasitics at SS, TT and FF and 5% OCV (`runs/signoff.csv`).
 | Throughput, lanes on distinct banks | 4.0 WQEs a cycle | 4.000 | bench, `test=distinct` |
 | Throughput, SRQs spread evenly, refill streaming | at least 2.5 | 2.733 | bench, `test=spread` |
 | Refill rate | at least 2.0 WQEs a cycle | 2.000 | bench, `test=refill` |
-| Bench runs | all pass | 12 of 12 at both levels, and on the partition's synthesized and final netlists | bench, pf-19 gatesim |
-| Line and branch coverage | at least 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage |
-| Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | mutants |
-| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup met but for -6.9 ps on 7 index-interface outputs; hold -0.7 ps on one endpoint at FF | pf-19 |
-| Clock, srq_pf alone | 200 ps of the insertion limit | 290 ps mean from its pin (255 to 325 ps), 70 ps skew, 99 ps slew on 7 pins against 60 ps | pf-19 |
-| Static IR drop, srq_pf | 0.8% at the peak workload | 0.548% (3.8 mV), power 26.8 mW | pf-19 |
-| Routing and decks, srq_pf | no violation | 0 router violations, DRC and LVS clean, equivalence proved | pf-19 |
+| Bench runs | all pass | 12 of 12 at both levels, and on both levels' synthesized and final netlists from three seeds and all-ones | bench, pf-21 and top-18 gatesim |
+| Line and branch coverage | at least 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage, pf-21 and top-18 |
+| Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | mutants, pf-21 and top-18 |
+| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup -11.1 ps on 14 endpoints (SS); hold -18.8 ps on 56 scan-in pins (FF); index-interface outputs met | pf-21 |
+| Clock, srq_pf alone | 200 ps of the insertion limit | 288 ps mean from its pin at SS, 72 ps skew, 56.0 ps slew (limit 60), port skew 36.8 ps | pf-21 |
+| Static IR drop, srq_pf | 0.8% at the peak workload | 0.496% (3.5 mV), power 27.0 mW | pf-21 |
+| Routing and decks, srq_pf | no violation | 0 router violations, DRC and LVS clean, equivalence proved | pf-21 |
 | Grant path of the index file alone | 700 ps budget | +194.8 ps slack, no wire | runs/index_file_r6.rst |
-| Routing, srq_top | no overflow, no violation | global route 30,808 over capacity; 83,103 router violations and 62,340 shorts at sign-off | top-12 |
-| Static IR drop, srq_top | 1.6% at the peak workload | VDD 0.28%, VDD_PF 0.26%, VSS 6.99% along the row under the partition, on shorted rails | top-12 |
-| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -410.9 ps (SS, func), hold -23.9 ps (FF); L2 to L3 grant -26.3 ps, grant to RAM +144.4 ps | `make check-flat-timing`, pf-19 and top-12 |
-| Clock insertion and skew over both levels | 350 ps and 80 ps | 588.9 ps and 131.3 ps at SS, 393.5 ps and 93.0 ps at FF | `make check-flat-clock`, pf-19 and top-12 |
-| Flat utilization, SLVT share | 53%, at most 35% | 53.4%, 18.4% of 83,014 cells | `make check-area`, pf-19 and top-12 |
-| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels, 8,736 flops) shift a random pattern through | `make check-scan`, final netlists |
-| Four-state reset | no control output unknown | 20 control outputs known from cycle 2 on the final netlists | `make check-reset` |
-| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,558 doorbells, 0 unknowns; fails with one clamp removed | `make check-power-down`, final netlists |
-| Memory BIST | all 13 RAMs pass | passes over the ring; fails with a stuck bit in each RAM type | `make check-bist`, final netlists |
-| Placed cells | about 50,000 | 83,014 over both levels (34,713 in the partition) | `make check-area`, pf-19 and top-12 |
+| Routing, srq_top | no overflow, no violation | global route 444 over capacity; detailed routing ended after two iterations: 50,859 router violations and 24,544 shorts at sign-off | top-18 |
+| Static IR drop, srq_top | 1.6% at the peak workload | VSS 4.94% on rails that routing shorts join; power 33.7 mW | top-18 |
+| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -459.8 ps (SS), hold -90.3 ps (FF); L2 to L3 grant +320.6 ps, grant to RAM +154.3 ps | `make check-flat-timing`, pf-21 and top-18 |
+| Clock insertion and skew over both levels | 350 ps and 80 ps | 600.9 ps and 177.3 ps at SS, 408.1 ps and 135.0 ps at FF | `make check-flat-clock`, pf-21 and top-18 |
+| Flat utilization, SLVT share | 53%, at most 35% | 53.1%, 18.7% of 79,975 cells | `make check-area`, pf-21 and top-18 |
+| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels, 8,736 flops) shift a random pattern through | `make check-scan`, final netlists of pf-19 and top-12 |
+| Four-state reset | no control output unknown | 20 control outputs known from cycle 2 on the final netlists | `make check-reset`, pf-19 and top-12 |
+| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,558 doorbells, 0 unknowns; fails with one clamp removed | `make check-power-down`, final netlists of pf-19 and top-12 |
+| Memory BIST | all 13 RAMs pass | passes over the ring; fails with a stuck bit in each RAM type | `make check-bist`, final netlists of pf-19 and top-12 |
+| Placed cells | about 50,000 | 79,975 over both levels (34,608 in the partition) | `make check-area`, pf-21 and top-18 |
 
 The placed cell count misses its target. The index file keeps about 80 bits
 of state with their own next-state and compare logic for each SRQ, and
-synthesizes to about 2.4 times the planned 16,000 cells at 48 SRQs.
+synthesizes to about twice the planned 16,000 cells at 48 SRQs once the
+mapper's buffers are removed.
 `SRQ_COUNT` was set to 48, the lowest accepted count, which comes nearest to
 50,000 (runs/synthesis.rst). The same logic overflows the top's global route
 in the south strip under the partition (`runs/first_full_pass.rst`).
