@@ -246,8 +246,9 @@ refer to ``runs/table.csv``.
        BUFx12 repeaters every 60 to 90 um the pin arrives at about 230 ps
        at the slow corner, and the partition's own tree adds 289 to 380 ps,
        so the 120 ps and 200 ps shares of the 350 ps insertion limit cannot
-       both hold. Flat over both levels the insertion is 588.9 ps with
-       131.3 ps of skew at the slow corner (runs pf-19 and top-12).
+       both hold. Flat over both levels the insertion is 600.9 ps with
+       177.3 ps of skew at the slow corner (runs pf-21 and top-18; 588.9
+       and 131.3 ps in pf-19 and top-12).
      - serious
      - The partition's clock gate sits under its pin, with repeaters from
        the port, and the top's registers are delayed to the partition's
