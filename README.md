@@ -62,10 +62,10 @@ at SS, TT and FF and 5% OCV (`runs/signoff.csv`); "bench", "coverage" and
 | Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -459.8 ps (SS), hold -90.3 ps (FF); L2 to L3 grant +320.6 ps, grant to RAM +154.3 ps | `make check-flat-timing`, pf-21 and top-18 |
 | Clock insertion and skew over both levels | 350 ps and 80 ps | 600.9 ps and 177.3 ps at SS, 408.1 ps and 135.0 ps at FF | `make check-flat-clock`, pf-21 and top-18 |
 | Flat utilization, SLVT share | 53%, at most 35% | 53.1%, 18.7% of 79,975 cells | `make check-area`, pf-21 and top-18 |
-| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels, 8,736 flops) shift a random pattern through | `make check-scan`, final netlists of pf-19 and top-12 |
-| Four-state reset | no control output unknown | 20 control outputs known from cycle 2 on the final netlists | `make check-reset`, pf-19 and top-12 |
-| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,558 doorbells, 0 unknowns; fails with one clamp removed | `make check-power-down`, final netlists of pf-19 and top-12 |
-| Memory BIST | all 13 RAMs pass | passes over the ring; fails with a stuck bit in each RAM type | `make check-bist`, final netlists of pf-19 and top-12 |
+| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels, 8,736 flops) shift a random pattern through | `make check-scan`, final netlists of pf-21 and top-18 |
+| Four-state reset | no control output unknown | 20 control outputs known from cycle 2 on the final netlists | `make check-reset`, pf-21 and top-18 |
+| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,558 doorbells, 0 unknowns; fails with one clamp removed | `make check-power-down`, final netlists of pf-21 and top-18 |
+| Memory BIST | all 13 RAMs pass | passes over the ring; fails with a stuck bit in each RAM type | `make check-bist`, final netlists of pf-21 and top-18 |
 | Placed cells | about 50,000 | 79,975 over both levels (34,608 in the partition) | `make check-area`, pf-21 and top-18 |
 
 The placed cell count misses its target. The index file keeps about 80 bits
