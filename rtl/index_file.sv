@@ -1,4 +1,6 @@
-module index_file #(
+module index_file
+  import index_defs::*;
+#(
   parameter int SRQ_COUNT = 48
 ) (
   input  logic                 clk,
@@ -50,49 +52,6 @@ module index_file #(
   output logic [31:0]          reg_rdata
 );
 
-  localparam logic [2:0] STATUS_OK = 3'd0;
-  localparam logic [2:0] STATUS_EMPTY = 3'd1;
-  localparam logic [2:0] STATUS_MISS = 3'd2;
-  localparam logic [2:0] STATUS_NOMAP = 3'd3;
-  localparam logic [2:0] STATUS_ERROR = 3'd4;
-
-  localparam logic [1:0] SELECT_CTRL = 2'd0;
-  localparam logic [1:0] SELECT_LIMIT = 2'd1;
-  localparam logic [1:0] SELECT_INDEX = 2'd2;
-  localparam logic [1:0] SELECT_FETCH = 2'd3;
-
-  // the few bits of an srq that a grant reads
-  typedef struct packed {
-    logic       enable;
-    logic       error;
-    logic [3:0] landed_over;
-    logic [3:0] posted_over;
-    logic [4:0] slot;
-  } grant_view_t;
-
-  // the wide reads take the held registers and the grants not yet folded in,
-  // so that no adder stands in front of a select
-  typedef struct packed {
-    logic        enable;
-    logic        error;
-    logic [2:0]  landed_cap;
-    logic [2:0]  granted;
-    logic [15:0] consumer;
-  } doorbell_view_t;
-
-  typedef struct packed {
-    logic        enable;
-    logic        error;
-    logic        armed;
-    logic [5:0]  watermark;
-    logic [15:0] limit;
-    logic [2:0]  granted;
-    logic [15:0] consumer;
-    logic [15:0] posted;
-    logic [5:0]  fetch;
-    logic [5:0]  landed;
-  } read_view_t;
-
   typedef enum logic [2:0] {
     REG_IDLE,
     REG_LOOK,
@@ -101,15 +60,20 @@ module index_file #(
     REG_WRITE
   } reg_state_t;
 
-  grant_view_t    grant_view [SRQ_COUNT];
-  doorbell_view_t doorbell_view [SRQ_COUNT];
-  read_view_t     read_view [SRQ_COUNT];
+  localparam int GROUPS = (SRQ_COUNT + 7) / 8;
 
-  logic [SRQ_COUNT-1:0] need;
-  logic [SRQ_COUNT-1:0] need_ready;
-  logic [SRQ_COUNT-1:0] need_ready_held;
-  logic [SRQ_COUNT-1:0] outstanding;
-  logic [SRQ_COUNT-1:0] pick_hit;
+  logic [8*GROUPS-1:0] need;
+  logic [8*GROUPS-1:0] outstanding;
+  logic [8*GROUPS-1:0] limit_line;
+  logic [GROUPS-1:0]   reg_busy;
+  logic                pick_fire;
+  logic [5:0]          pick_index;
+  logic [5:0]          read_srq;
+  doorbell_view_t      db_chain [GROUPS+1];
+  read_view_t          read_chain [GROUPS+1];
+  grant_view_t [3:0]   lane_part [GROUPS];
+  read_view_t          read_value;
+  logic                reg_busy_srq;
 
   // lane requests
   logic [5:0]  lane_srq [4];
@@ -277,7 +241,6 @@ module index_file #(
   logic [15:0] write_difference;
   logic        reg_held;
 
-  logic [SRQ_COUNT-1:0] reg_line;
   logic [15:0] load_consumer;
   logic [15:0] load_posted;
   logic [15:0] load_limit;
@@ -285,10 +248,6 @@ module index_file #(
 
   assign write_difference = reg_wdata[31:16] - reg_wdata[15:0];
   assign reg_held = reg_state != REG_IDLE;
-
-  for (genvar i = 0; i < SRQ_COUNT; i++) begin : reg_decode
-    assign reg_line[i] = reg_srq == 6'(i);
-  end
 
   // reset loads zeros through the same path as a register write
   assign load_consumer = rst_n ? reg_wdata[15:0] : 16'd0;
@@ -307,250 +266,88 @@ module index_file #(
     end
   end
 
-  // per srq state
-  for (genvar i = 0; i < SRQ_COUNT; i++) begin : srq
-    logic [15:0] consumer_held;
-    logic [15:0] posted_held;
-    logic [5:0]  fetch_held;
-    logic [5:0]  landed_held;
-    logic [3:0]  taken_held;
-    logic [15:0] limit;
-    logic [5:0]  watermark;
-    logic        enabled;
-    logic        stopped;
-    logic        busy;
-    logic        armed;
+  // the srqs in groups of eight, each kept together; the doorbell and register reads pass
+  // through the groups in order, so that only one copy of each crosses the strip
+  assign db_chain[0] = '0;
+  assign read_chain[0] = '0;
 
-    logic [2:0]  granted;
-    logic [15:0] consumer;
-    logic [15:0] posted;
-    logic [5:0]  fetch;
-    logic [5:0]  landed;
-    logic [2:0]  landed_cap;
-    logic [2:0]  posted_cap;
-    logic [3:0]  lane_hit;
-    logic [3:0]  matched;
-    logic [3:0]  landed_at_least;
-    logic [3:0]  posted_at_least;
-    logic [3:0]  taken;
-    logic        doorbell_hit;
-    logic        land_hit;
-    logic        accept_hit;
-    logic        write_hit;
-    logic        index_write;
-    logic        ctrl_write;
-    logic        limit_write;
-    logic        error_clear;
-    logic        land_error;
-    logic        burst_end;
-    logic        accept_missed;
-    logic [5:0]  landed_next;
-    logic        limit_fire;
-    logic        index_load;
-    logic        index_enable;
-    logic        index_clk;
-    logic        limit_clk;
-    logic        watermark_clk;
-
-    // the grants of the last clocked cycle are held as a thermometer and folded in here, so the
-    // grant path ends at taken_held and every other register is loaded from registers
-    assign granted = {taken_held[3], taken_held[1] & !taken_held[3], (taken_held[0] & !taken_held[1]) | (taken_held[2] & !taken_held[3])};
-    assign consumer = consumer_held + 16'(granted);
-    assign posted = posted_held - 16'(granted);
-    assign fetch = fetch_held - 6'(granted);
-    assign landed = landed_held - 6'(granted);
-    assign landed_cap = (landed > 6'd4) ? 3'd4 : landed[2:0];
-    assign posted_cap = (posted > 16'd4) ? 3'd4 : posted[2:0];
-    assign landed_at_least = {landed_cap[2], landed_cap[2] | (landed_cap[1] & landed_cap[0]), landed_cap[2] | landed_cap[1], landed_cap != 3'd0};
-    assign posted_at_least = doorbell_hit ? db_posted_at_least
-                                          : {posted_cap[2], posted_cap[2] | (posted_cap[1] & posted_cap[0]), posted_cap[2] | posted_cap[1], posted_cap != 3'd0};
-
-    for (genvar k = 0; k < 4; k++) begin : match
-      assign lane_hit[k] = lane_high[k][i / 8] & lane_low[k][i % 8];
-    end
-
-    // grants as a thermometer: at least n lanes matched and at least n landed
-    assign matched[0] = |lane_hit;
-    assign matched[1] = (lane_hit[0] & lane_hit[1]) | (lane_hit[0] & lane_hit[2]) | (lane_hit[0] & lane_hit[3])
-                      | (lane_hit[1] & lane_hit[2]) | (lane_hit[1] & lane_hit[3]) | (lane_hit[2] & lane_hit[3]);
-    assign matched[2] = (lane_hit[0] & lane_hit[1] & lane_hit[2]) | (lane_hit[0] & lane_hit[1] & lane_hit[3])
-                      | (lane_hit[0] & lane_hit[2] & lane_hit[3]) | (lane_hit[1] & lane_hit[2] & lane_hit[3]);
-    assign matched[3] = &lane_hit;
-    assign taken = matched & landed_at_least & {4{enabled & !stopped}};
-
-    assign doorbell_hit = db_apply_valid & (db_apply_srq == 6'(i));
-    assign land_hit = ix_land_valid & (ix_land_srq == 6'(i));
-    assign accept_hit = accept_pending & ix_accept_valid & (accept_srq == 6'(i));
-    assign write_hit = reg_perform & reg_line[i];
-    assign index_write = write_hit & (reg_select == SELECT_INDEX);
-    assign ctrl_write = write_hit & (reg_select == SELECT_CTRL);
-    assign limit_write = write_hit & (reg_select == SELECT_LIMIT);
-    assign error_clear = ctrl_write & reg_clear_error;
-    assign land_error = land_hit & ix_land_error;
-    assign landed_next = landed + ((land_hit) ? 6'(ix_land_count) : 6'd0);
-
-    // index group
-    assign index_load = index_write | !rst_n;
-    assign index_enable = index_load | (|lane_hit) | doorbell_hit | land_hit | accept_hit | error_clear | offset_reset;
-
-    clock_gate u_index_gate (
-      .clk         (clk),
-      .enable      (index_enable),
-      .test_enable (scan_en),
-      .clk_gated   (index_clk)
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    index_group #(
+      .BASE  (8 * g),
+      .COUNT ((SRQ_COUNT - 8 * g < 8) ? SRQ_COUNT - 8 * g : 8)
+    ) u_group (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .lane_high          ({lane_high[3][g], lane_high[2][g], lane_high[1][g], lane_high[0][g]}),
+      .lane_low           ({lane_low[3], lane_low[2], lane_low[1], lane_low[0]}),
+      .lane_part          (lane_part[g]),
+      .db_apply_valid     (db_apply_valid),
+      .db_apply_srq       (db_apply_srq),
+      .db_apply_posted    (db_apply_posted),
+      .db_posted_at_least (db_posted_at_least),
+      .offset_reset       (offset_reset),
+      .pick_fire          (pick_fire),
+      .pick_index         (pick_index),
+      .accept_pending     (accept_pending),
+      .accept_srq         (accept_srq),
+      .ix_accept_valid    (ix_accept_valid),
+      .ix_accept_count    (ix_accept_count),
+      .withdraw_valid     (withdraw_valid),
+      .withdraw_srq       (withdraw_srq),
+      .ix_land_valid      (ix_land_valid),
+      .ix_land_srq        (ix_land_srq),
+      .ix_land_count      (ix_land_count),
+      .ix_land_last       (ix_land_last),
+      .ix_land_error      (ix_land_error),
+      .need               (need[8*g +: 8]),
+      .outstanding        (outstanding[8*g +: 8]),
+      .reg_perform        (reg_perform),
+      .reg_held           (reg_held),
+      .reg_clear_error    (reg_clear_error),
+      .reg_srq            (reg_srq),
+      .reg_select         (reg_select),
+      .reg_enable         (reg_wdata[0]),
+      .load_consumer      (load_consumer),
+      .load_posted        (load_posted),
+      .load_limit         (load_limit),
+      .load_watermark     (load_watermark),
+      .reg_busy           (reg_busy[g]),
+      .db_srq             (db_held_srq),
+      .db_chain_in        (db_chain[g]),
+      .db_chain_out       (db_chain[g+1]),
+      .read_srq           (read_srq),
+      .read_chain_in      (read_chain[g]),
+      .read_chain_out     (read_chain[g+1]),
+      .limit_event        (limit_line[8*g +: 8])
     );
-
-    always_ff @(posedge index_clk) begin
-      if (index_load) begin
-        consumer_held <= load_consumer;
-        posted_held <= load_posted;
-        fetch_held <= 6'd0;
-        landed_held <= 6'd0;
-        taken_held <= 4'd0;
-      end else begin
-        consumer_held <= consumer;
-        posted_held <= doorbell_hit ? db_apply_posted : posted;
-        taken_held <= taken;
-        if (offset_reset) begin
-          fetch_held <= 6'd0;
-          landed_held <= 6'd0;
-        end else begin
-          landed_held <= landed_next;
-          if (error_clear | land_error)
-            fetch_held <= landed_next;
-          else
-            fetch_held <= fetch + ((accept_hit) ? ix_accept_count : 6'd0);
-        end
-      end
-    end
-
-    // limit and watermark, each loaded from the register port
-    clock_gate u_limit_gate (
-      .clk         (clk),
-      .enable      (limit_write | !rst_n),
-      .test_enable (scan_en),
-      .clk_gated   (limit_clk)
-    );
-
-    always_ff @(posedge limit_clk) begin
-      limit <= load_limit;
-    end
-
-    clock_gate u_watermark_gate (
-      .clk         (clk),
-      .enable      (ctrl_write | !rst_n),
-      .test_enable (scan_en),
-      .clk_gated   (watermark_clk)
-    );
-
-    always_ff @(posedge watermark_clk) begin
-      watermark <= load_watermark;
-    end
-
-    // flags
-    // an offer left unanswered counts as declined
-    assign accept_missed = accept_pending & !ix_accept_valid & (accept_srq == 6'(i));
-    assign burst_end = (withdraw_valid & (withdraw_srq == 6'(i))) | accept_missed | (accept_hit & (ix_accept_count == 6'd0)) | (land_hit & ix_land_last);
-    assign limit_fire = enabled & armed & (posted < limit);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        enabled <= 1'b0;
-        stopped <= 1'b0;
-        busy <= 1'b0;
-        armed <= 1'b0;
-      end else begin
-        if (ctrl_write)
-          enabled <= reg_wdata[0];
-
-        if (index_write | error_clear)
-          stopped <= 1'b0;
-        else if (land_error)
-          stopped <= 1'b1;
-
-        if (offset_reset)
-          busy <= 1'b0;
-        else if (pick_hit[i])
-          busy <= 1'b1;
-        else if (burst_end)
-          busy <= 1'b0;
-
-        if (limit_write)
-          armed <= 1'b1;
-        else if (index_write | limit_fire)
-          armed <= 1'b0;
-      end
-    end
-
-    // refill need: the index tests are registered, the flags are live, and the srq that a
-    // register access holds is left out
-    assign need_ready[i] = ((|posted[15:6]) | (posted[5:0] > fetch)) & (fetch < watermark) & !fetch[5]
-                         & !((fetch == 6'd31) & consumer[0]);
-    assign need[i] = need_ready_held[i] & enabled & !stopped & !busy & !(reg_held & reg_line[i]);
-
-    assign limit_event[i] = limit_fire;
-    assign outstanding[i] = busy;
-
-    assign grant_view[i] = '{enable: enabled, error: stopped, landed_over: landed_at_least, posted_over: posted_at_least, slot: consumer[4:0]};
-    assign doorbell_view[i] = '{enable: enabled, error: stopped, landed_cap: landed_cap, granted: granted, consumer: consumer_held};
-    assign read_view[i] = '{enable: enabled, error: stopped, armed: armed, watermark: watermark, limit: limit, granted: granted,
-                            consumer: consumer_held, posted: posted_held, fetch: fetch_held, landed: landed_held};
   end
 
-  // srq state read through one-hot selects; a number without an srq selects nothing and reads as disabled
+  assign limit_event = limit_line[SRQ_COUNT-1:0];
+  assign db_view = db_chain[GROUPS];
+  assign read_value = read_chain[GROUPS];
+
+  // lane reads: each group reads the low three bits of the srq number and its own line of
+  // the high three; a number without an srq selects nothing and reads as disabled
   function automatic grant_view_t or_eight(input grant_view_t value [8]);
     return ((value[0] | value[1]) | (value[2] | value[3])) | ((value[4] | value[5]) | (value[6] | value[7]));
   endfunction
 
-  logic [SRQ_COUNT-1:0] db_select;
-  logic [SRQ_COUNT-1:0] read_select;
-  logic [5:0]           read_srq;
-  read_view_t           read_value;
-  logic                 reg_busy_srq;
-
-  for (genvar i = 0; i < SRQ_COUNT; i++) begin : select
-    assign db_select[i] = db_held_srq == 6'(i);
-    assign read_select[i] = read_srq == 6'(i);
-  end
-
-  // lane reads: low three bits of the srq number within a group of eight, then the group
   for (genvar k = 0; k < 4; k++) begin : lane_read
-    grant_view_t entry [8][8];
-    grant_view_t group [8];
     grant_view_t part [8];
 
     for (genvar g = 0; g < 8; g++) begin : group_read
-      for (genvar j = 0; j < 8; j++) begin : entry_read
-        if (8 * g + j < SRQ_COUNT) begin : present
-          assign entry[g][j] = lane_low[k][j] ? grant_view[8 * g + j] : '0;
-        end else begin : missing
-          assign entry[g][j] = '0;
-        end
+      if (g < GROUPS) begin : present
+        assign part[g] = lane_part[g][k];
+      end else begin : missing
+        assign part[g] = '0;
       end
-      assign group[g] = or_eight(entry[g]);
-      assign part[g] = lane_high[k][g] ? group[g] : '0;
     end
 
     assign lane_view[k] = or_eight(part);
   end
 
-  always_comb begin
-    db_view = '0;
-    for (int i = 0; i < SRQ_COUNT; i++) begin
-      if (db_select[i])
-        db_view = db_view | doorbell_view[i];
-    end
-  end
-
-  always_comb begin
-    read_value = '0;
-    for (int i = 0; i < SRQ_COUNT; i++) begin
-      if (read_select[i])
-        read_value = read_value | read_view[i];
-    end
-  end
-
-  assign reg_busy_srq = |(outstanding & reg_line);
+  assign reg_busy_srq = |reg_busy;
   assign refill_idle = ~|outstanding;
   assign error_event = ix_land_valid & ix_land_error;
   assign error_srq = ix_land_srq;
@@ -575,9 +372,7 @@ module index_file #(
   logic [SRQ_COUNT-1:0] candidates;
   logic [SRQ_COUNT-1:0] above;
   logic [6:0]           chosen;
-  logic [SRQ_COUNT-1:0] pick_one;
   logic                 pick_free;
-  logic [5:0]           pick_index;
   logic [5:0]           pick_pointer;
   logic                 b_valid;
   logic [5:0]           b_srq;
@@ -587,26 +382,15 @@ module index_file #(
   assign reg_look = reg_state == REG_LOOK;
   assign b_advance = b_valid & !reg_look & context_grant;
   assign pick_free = !b_valid | b_advance;
-  assign candidates = refill_enable ? need : '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      need_ready_held <= '0;
-    else
-      need_ready_held <= need_ready;
-  end
+  assign candidates = refill_enable ? need[SRQ_COUNT-1:0] : '0;
 
   assign above = {SRQ_COUNT{1'b1}} << ({1'b0, pick_pointer} + 7'd1);
   assign chosen = first_set({64'(candidates), 64'(candidates & above)});
   assign pick_index = chosen[5:0];
   assign pick_valid = chosen[6] & pick_free;
 
-  for (genvar i = 0; i < SRQ_COUNT; i++) begin : pick_line
-    assign pick_one[i] = chosen[6] & (pick_index == 6'(i));
-  end
-
-  // the free stage gates the pick last, since the context grant comes late
-  assign pick_hit = pick_free ? pick_one : '0;
+  // each group gates its srqs' pick lines with the free stage last, since the context grant comes late
+  assign pick_fire = pick_valid;
 
   // pick, context read, offer
   logic        c_valid;
