@@ -20,19 +20,62 @@ if {[info exists eco_reroute] && !$eco_reroute} {
 }
 
 # timing from the routed wires, one parasitic annotation a corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/6_3_route.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/6_3_route.spef
+proc annotate_routed {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::out/$name.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::out/$name.spef
+  }
 }
+
+# each cell's master as routed
+proc routed_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# New and resized cells are placed with every other cell held, and are returned.
+proc place_changed {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_connect
+  check_supplies
+  return $changed
+}
+
+proc count_markers {report} {
+  set markers [open $report]
+  set violations [regexp -all -line {^violation type} [read $markers]]
+  close $markers
+  return $violations
+}
+
+annotate_routed 6_3_route
 report_stage eco_in
 report_corners eco_in
 
 # cells as routed, so that only new and resized cells move
-set routed_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
-}
+set routed_masters [routed_masters]
 
 # The new route after repair moved setup by up to 12 ps and slew by up to 30 ps (run pf-18), so
 # the repair here keeps margins for both.
@@ -41,27 +84,7 @@ repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr changed
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-global_connect
-check_supplies
+set changed [llength [place_changed $routed_masters]]
 
 # Incremental global routing left guides that missed pins on untouched nets and detailed routing
 # stopped on them, so every signal wire is routed again from a new global route.
@@ -74,9 +97,37 @@ puts "eco: $changed cells new or resized, every signal net routed again"
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
 
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
-set markers [open $out/reports/eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $markers]]
-close $markers
-puts "eco: $violations violations left by the router"
+puts "eco: [count_markers $out/reports/eco_drc.rpt] violations left by the router"
+
+# The new route moved hold on scan-in pins by up to 29 ps (run pf-21: -18.8 ps at FF after a 10 ps
+# margin), so a second round repairs from the new wires. The global route of this session is kept,
+# so that only the nets of new and resized cells are routed again, globally and in detail.
+if {[info exists eco_second_round] && $eco_second_round} {
+  annotate_routed 6_4_round
+  report_corners eco_round
+  set round_masters [routed_masters]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -max_passes 4
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+  set touched [dict create]
+  set round_changed [place_changed $round_masters]
+  foreach inst $round_changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/eco_round_congestion.rpt
+  puts "eco: second round, [llength $round_changed] cells new or resized, [dict size $touched] nets routed again"
+  detailed_route -output_drc $out/reports/eco_round_drc.rpt -verbose 1
+  puts "eco: [count_markers $out/reports/eco_round_drc.rpt] violations left by the router after the second round"
+}
 
 write_db $out/6_4_eco.odb

@@ -9,3 +9,6 @@ set route_hold_floor_ps -15
 # the index-interface outputs leave within 12% of the cycle
 set strong_output_ports {ix_req_* ix_accept_* ix_land_*}
 set strong_scan_flop SDFHx4_ASAP7_75t_SL
+
+# a second repair round on the wires of the ECO's new route
+set eco_second_round 1

@@ -1,4 +1,5 @@
-# pins: lanes north, lanes 0 to 3 west to east, axi east, the rest south facing the index file
+# pins: lanes north, lanes 0 to 3 west to east, axi east, refill ports in the east of the south edge,
+# the rest south facing the index file
 proc place_level_pins {} {
   set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set quarter [expr {$width / 4.0}]
@@ -6,8 +7,14 @@ proc place_level_pins {} {
     set_io_pin_constraint -pin_names [get_ports lane${lane}_*] -region top:[expr {$lane * $quarter + 1.0}]-[expr {($lane + 1) * $quarter - 1.0}]
   }
   set_io_pin_constraint -pin_names [get_ports axi_*] -region right:*
-  set south_ports [get_ports -filter "name !~ lane?_* && name !~ axi_* && name != clk"]
-  set_io_pin_constraint -pin_names $south_ports -region bottom:*
+  # The refill's ports face the refill engine and, at the top, the context ram at the strip's east
+  # end, which feeds the offer's context; spread along the whole edge, the 64 context bits crossed
+  # the index file's strip (run top-13). The lanes' grant ports and the rest keep the west of it.
+  set refill_west [expr {$width - 90.0}]
+  set refill_ports [get_ports {ix_offer_* ix_accept_* ix_land_*}]
+  set_io_pin_constraint -pin_names $refill_ports -region bottom:$refill_west-[expr {$width - 2.0}]
+  set south_ports [get_ports -filter "name !~ lane?_* && name !~ axi_* && name !~ ix_offer_* && name !~ ix_accept_* && name !~ ix_land_* && name != clk"]
+  set_io_pin_constraint -pin_names $south_ports -region bottom:2.0-[expr {$refill_west - 1.0}]
   place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2.0}] 0] -pin_size {0.024 0.240} -force_to_die_boundary
   place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.096 \
     -exclude bottom:[expr {$width / 2.0 - 2.0}]-[expr {$width / 2.0 + 2.0}]
