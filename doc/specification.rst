@@ -49,7 +49,8 @@ was neither padded nor cut to reach it.
    * - ``index_file``
      - top
      - indices, counts and flags of each SRQ, doorbells, grants, landings,
-       refill pick and offer, limit check
+       refill pick and offer, limit check; the SRQs' state in groups of eight
+       (``index_group``, kept as modules), the types in ``index_defs``
      - 49,499
    * - ``context_store``
      - top

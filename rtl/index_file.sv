@@ -69,8 +69,8 @@ module index_file
   logic                pick_fire;
   logic [5:0]          pick_index;
   logic [5:0]          read_srq;
-  doorbell_view_t      db_chain [GROUPS+1];
-  read_view_t          read_chain [GROUPS+1];
+  doorbell_view_t      db_part [GROUPS];
+  read_view_t          read_part [GROUPS];
   grant_view_t [3:0]   lane_part [GROUPS];
   read_view_t          read_value;
   logic                reg_busy_srq;
@@ -266,11 +266,7 @@ module index_file
     end
   end
 
-  // the srqs in groups of eight, each kept together; the doorbell and register reads pass
-  // through the groups in order, so that only one copy of each crosses the strip
-  assign db_chain[0] = '0;
-  assign read_chain[0] = '0;
-
+  // the srqs in groups of eight, each kept together with its share of every select
   for (genvar g = 0; g < GROUPS; g++) begin : group
     index_group #(
       .BASE  (8 * g),
@@ -314,18 +310,22 @@ module index_file
       .load_watermark     (load_watermark),
       .reg_busy           (reg_busy[g]),
       .db_srq             (db_held_srq),
-      .db_chain_in        (db_chain[g]),
-      .db_chain_out       (db_chain[g+1]),
+      .db_part            (db_part[g]),
       .read_srq           (read_srq),
-      .read_chain_in      (read_chain[g]),
-      .read_chain_out     (read_chain[g+1]),
+      .read_part          (read_part[g]),
       .limit_event        (limit_line[8*g +: 8])
     );
   end
 
   assign limit_event = limit_line[SRQ_COUNT-1:0];
-  assign db_view = db_chain[GROUPS];
-  assign read_value = read_chain[GROUPS];
+  always_comb begin
+    db_view = '0;
+    read_value = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      db_view = db_view | db_part[g];
+      read_value = read_value | read_part[g];
+    end
+  end
 
   // lane reads: each group reads the low three bits of the srq number and its own line of
   // the high three; a number without an srq selects nothing and reads as disabled

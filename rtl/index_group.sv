@@ -54,13 +54,11 @@ module index_group
   input  logic [5:0]        load_watermark,
   output logic              reg_busy,
 
-  // the wide reads pass from group to group; each ORs in its selected srq
+  // the wide reads: the group's selected srq, or zero
   input  logic [5:0]        db_srq,
-  input  doorbell_view_t    db_chain_in,
-  output doorbell_view_t    db_chain_out,
+  output doorbell_view_t    db_part,
   input  logic [5:0]        read_srq,
-  input  read_view_t        read_chain_in,
-  output read_view_t        read_chain_out,
+  output read_view_t        read_part,
 
   output logic [7:0]        limit_event
 );
@@ -309,13 +307,13 @@ module index_group
   end
 
   always_comb begin
-    db_chain_out = db_chain_in;
-    read_chain_out = read_chain_in;
+    db_part = '0;
+    read_part = '0;
     for (int j = 0; j < 8; j++) begin
       if (db_select[j])
-        db_chain_out = db_chain_out | doorbell_view[j];
+        db_part = db_part | doorbell_view[j];
       if (read_select[j])
-        read_chain_out = read_chain_out | read_view[j];
+        read_part = read_part | read_view[j];
     end
   end
 
