@@ -31,7 +31,8 @@ endef
 define flow_level
 $(2)_sdc := constraints/$(1)/flow.sdc
 $(2)_sdc_files := $$(sort $$(wildcard constraints/$(1)/*.sdc))
-$(2)_synth_hash := $$(call flow_hash,$$(flow_rtl) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,count=$(flow_srq_count))
+$(2)_rtl := $$(if $$(wildcard flow/$(1)/sources.txt),flow/$(1)/sources.txt $$(shell grep -v '^#' flow/$(1)/sources.txt),$$(flow_rtl))
+$(2)_synth_hash := $$(call flow_hash,$$($(2)_rtl) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,count=$(flow_srq_count))
 $(2)_floorplan_hash := $$(call flow_hash,$$(flow_common) $$(sort $$($(2)_sdc_files) $$($(2)_sdc)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl,$$($(2)_synth_hash) $(4))
 $(2)_pdn_hash := $$(call flow_hash,flow/lib/pdn.tcl,$$($(2)_floorplan_hash))
 $(2)_scan_hash := $$(call flow_hash,flow/lib/scan.tcl,$$($(2)_pdn_hash))

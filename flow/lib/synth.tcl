@@ -18,7 +18,14 @@ foreach module $black_boxes {
 foreach {name value} $parameters {
   lappend slang_args -G $name=$value
 }
-read_slang {*}$slang_args {*}[lsort [glob rtl/*.sv]]
+# a level that lists its sources reads those alone, so that other levels' RTL leaves it unchanged
+set sources [lsort [glob rtl/*.sv]]
+if {[file exists flow/$level/sources.txt]} {
+  set list [open flow/$level/sources.txt]
+  set sources [lsearch -all -inline -not -regexp [split [string trim [read $list]] "\n"] {^#|^$}]
+  close $list
+}
+read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $design
 
