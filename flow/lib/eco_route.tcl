@@ -94,7 +94,10 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed cells new or resized, every signal net routed again"
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
+# A new global route of the whole level can end a track short where the flow's own did not: run
+# pf-22's left 4 gcells one track over beside the AXI read pins. Detailed routing resolves that, and
+# its violations are counted below, so the route goes on with the overflow reported.
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
 
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 puts "eco: [count_markers $out/reports/eco_drc.rpt] violations left by the router"
