@@ -33,7 +33,9 @@
     "files": [
       "rtl/reset_sync.sv",
       "rtl/ram_128x64.sv",
+      "rtl/index_defs.sv",
       "rtl/index_file.sv",
+      "rtl/index_group.sv",
       "rtl/context_store.sv",
       "rtl/event_queue.sv",
       "rtl/ring_node.sv",
