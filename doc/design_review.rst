@@ -246,9 +246,9 @@ refer to ``runs/table.csv``.
        BUFx12 repeaters every 60 to 90 um the pin arrives at about 230 ps
        at the slow corner, and the partition's own tree adds 289 to 380 ps,
        so the 120 ps and 200 ps shares of the 350 ps insertion limit cannot
-       both hold. Flat over both levels the insertion is 600.9 ps with
-       177.3 ps of skew at the slow corner (runs pf-21 and top-18; 588.9
-       and 131.3 ps in pf-19 and top-12).
+       both hold. Flat over both levels the insertion is 503.4 ps with
+       131.4 ps of skew at the slow corner (runs pf-22 and top-20; 600.9
+       and 177.3 ps in pf-21 and top-18).
      - serious
      - The partition's clock gate sits under its pin, with repeaters from
        the port, and the top's registers are delayed to the partition's
@@ -297,9 +297,14 @@ refer to ``runs/table.csv``.
        (run top-14). Left: the grant pins of all four lanes sit within
        116 um of the partition's south edge and the offer context's pins
        along its whole width, and the placer spreads each SRQ's registers
-       over about 190 um (runs/second_pass.rst).
+       over about 190 um (runs/second_pass.rst). Synthesis of the flat
+       index file had mixed the selects of all SRQs; the SRQs now sit in
+       groups of eight, each a module kept through synthesis with its share
+       of every select (commits f5c8143 and ddcc299), and the partition's
+       refill ports face the context RAM (runs/third_pass.rst).
      - global route and routing check of the top
-     - open, reduced
+     - fixed: no overflow at global route, 0 router violations and DRC
+       clean at sign-off (run top-20)
    * - L6
      - The top's bench simulates the partition as its RTL. From the
        all-ones start its lane assertions run before the top's reset
@@ -323,3 +328,37 @@ refer to ``runs/table.csv``.
        are held low outside test mode (commit c0c25b4).
      - ``make check-power-down`` on the final netlists
      - fixed, passes
+   * - L8
+     - The partition drives its three constant burst-length bits
+       (``axi_arlen[7:5]``) from one tie cell, since synthesis maps a
+       module's constants to a single tie cell, so the three ports meet
+       inside the partition and the top's LVS reads a short between
+       ``pf_axi_arlen[5]``, ``[6]`` and ``[7]`` (run top-20).
+     - moderate
+     - A tie cell a port at the partition, in synthesis or in the
+       floorplan.
+     - lvs check of the top
+     - open, listed in ``signoff/pending``
+   * - L9
+     - Flat over both levels, the top's synchronized reset reaches the
+       partition's lane clock gates through the power controller's
+       combinational reset (L6) and misses setup by 41.4 ps at the slow
+       corner: the reset synchronizer is clocked 497 ps after the clock
+       port, the partition's gates 305 ps after it (runs pf-22 and
+       top-20). Each level alone meets.
+     - serious
+     - Open. The reset synchronizer's clock can be balanced to the
+       partition's gates, or the path given a budget at the partition's
+       reset pin.
+     - ``make check-flat-timing``
+     - open, listed in ``signoff/pending``
+   * - L10
+     - The ECO's second round repairs timing on the new route's wires and
+       not slew, and 50 pins of the partition end over the 320 ps slew
+       limit at the slow corner, on two-pin nets of placement buffers
+       about 100 um long (run pf-22).
+     - moderate
+     - ``repair_design`` in the second round, ahead of its timing repair;
+       not yet run.
+     - electrical check of ``signoff``
+     - open, listed in ``signoff/pending``

@@ -6,18 +6,18 @@ srq_pf,bench_peak_end_ns,33011.9
 srq_pf,bench_peak_start_ns,28012.9
 srq_pf,bench_refill_wqe_per_cycle,2
 srq_pf,bench_spread_wqe_per_cycle,2.733
-srq_pf,cell_area_um2,4361.32
+srq_pf,cell_area_um2,4324.97
 srq_pf,core_area_um2,27355
 srq_pf,die_area_um2,27737.9
 srq_pf,excepted_endpoints,0
 srq_pf,exceptions,4
-srq_pf,hold_slack_ns,-0.018782
+srq_pf,hold_slack_ns,0.002074
 srq_pf,period_ns,1.25
-srq_pf,power_mw,27.0102
-srq_pf,setup_slack_ns,-0.011068
+srq_pf,power_mw,27.0241
+srq_pf,setup_slack_ns,0.010846
 srq_pf,synth_cells,24979
 srq_pf,timed_endpoints,31904
-srq_pf,wire_length_um,376618
+srq_pf,wire_length_um,387480
 srq_top,bench_consume_latency_cycles,6
 srq_top,bench_cycles,38402
 srq_top,bench_distinct_wqe_per_cycle,4
@@ -25,16 +25,16 @@ srq_top,bench_peak_end_ns,33011.9
 srq_top,bench_peak_start_ns,28012.9
 srq_top,bench_refill_wqe_per_cycle,2
 srq_top,bench_spread_wqe_per_cycle,2.733
-srq_top,cell_area_um2,5935.98
-srq_top,core_area_um2,44324.4
-srq_top,die_area_um2,44789.8
-srq_top,excepted_endpoints,9828
+srq_top,cell_area_um2,5893.03
+srq_top,core_area_um2,44603.3
+srq_top,die_area_um2,45070.1
+srq_top,excepted_endpoints,9806
 srq_top,exceptions,12
-srq_top,hold_slack_ns,-0.090265
+srq_top,hold_slack_ns,0.001547
 srq_top,max_delays_ns,1.25
 srq_top,period_ns,1.25
-srq_top,power_mw,33.7358
-srq_top,setup_slack_ns,-0.459801
-srq_top,synth_cells,42250
-srq_top,timed_endpoints,39758
-srq_top,wire_length_um,552962
+srq_top,power_mw,33.2155
+srq_top,setup_slack_ns,0.019481
+srq_top,synth_cells,42536
+srq_top,timed_endpoints,39747
+srq_top,wire_length_um,356453

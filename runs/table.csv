@@ -81,3 +81,14 @@ top-16 tree builder's leaves kept,srq_top,route,,,,,436,94289,45370,5936.0,secon
 top-17 route ends after two iterations,srq_top,grt,-390.4,-11890.1,-390.4,-126.4,,,45367,5936.0,second_pass.rst
 top-18 routed on with two iterations,srq_top,grt,-390.4,-11890.1,-390.4,-126.4,444,,45367,5936.0,second_pass.rst
 top-18 routed on with two iterations,srq_top,final,-459.8,-23523.5,-459.8,-90.3,444,90327,45367,5936.0,second_pass.rst
+top-19 trial index file in groups,srq_top,gpl,-347.6,-121334.2,-9.9,20.1,,,41515,5525.3,third_pass.rst
+top-19 trial index file in groups,srq_top,cts,6.9,0.0,6.9,4.1,,,44147,5855.3,third_pass.rst
+top-19 trial index file in groups,srq_top,grt,-23.2,-89.3,-23.2,2.9,0,,44302,5866.7,third_pass.rst
+top-19 trial index file in groups,srq_top,route,,,,,0,0,44302,5866.7,third_pass.rst
+pf-22 refill ports east and second ECO round,srq_pf,cts,-13.5,-14.1,-13.5,8.3,,,33116,4250.5,third_pass.rst
+pf-22 refill ports east and second ECO round,srq_pf,grt,-14.5,-14.5,-14.5,-6.1,0,,33674,4292.4,third_pass.rst
+pf-22 refill ports east and second ECO round,srq_pf,final,10.8,0.0,10.8,2.1,0,0,34115,4325.0,third_pass.rst
+top-20 index file in groups,srq_top,gpl,-241.2,-68264.7,-56.9,20.1,,,41592,5533.4,third_pass.rst
+top-20 index file in groups,srq_top,cts,2.9,0.0,2.9,3.9,,,44366,5873.8,third_pass.rst
+top-20 index file in groups,srq_top,grt,-12.2,-37.9,-12.2,-3.2,0,,44438,5879.5,third_pass.rst
+top-20 index file in groups,srq_top,final,19.5,0.0,19.5,5.0,0,0,44438,5879.5,third_pass.rst

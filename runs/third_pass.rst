@@ -68,3 +68,112 @@ to 75 um (10% to 90% of their x positions)::
           place  functional setup  +3.5 ps   hold +36.9 ps
           cts    setup  +6.9 ps   hold  +4.1 ps   44,147 cells
           grt    setup -23.2 ps   hold  +2.9 ps   no overflow, 22.5% of the tracks
+
+Detailed routing of the trial finished with no violation after its fifth
+iteration (20,536, 4,623, 156, 9, 1, 1, 0; 32 minutes on six threads),
+against 120,038 and 90,327 in the first two iterations of run top-18. The
+ECO's first round repaired setup from -55.0 ps to +15.2 ps and hold from
+-4.3 ps, and its new route read +7.2 ps and -2.0 ps; the second round put
+42 hold buffers in and routed 84 nets again, with no violation left.
+
+Partition, run pf-22
+--------------------
+
+The partition's netlist is unchanged (it is synthesized from its own list
+of sources now, and the netlist was compared byte for byte). The refill
+ports moved east, and the ECO has its second round. Flow figures::
+
+    cts        setup -13.5 ps   hold  +8.3 ps   33,116 cells
+    grt        setup -14.5 ps   hold  -6.1 ps   no overflow
+    eco in     setup  +8.1 ps   hold  -5.3 ps   0 router violations
+    new route  setup -12.4 ps   hold -48.7 ps   after 155 cells repaired
+    final      setup +10.8 ps   hold  +2.1 ps   after the second round's 289 cells
+
+The ECO's first global route of the whole level ended with four gcells one
+track over beside the AXI read pins (GRT-0116, the stage stopped); the ECO
+now routes on with the overflow reported, and detailed routing ended with
+no violation. The new route moved hold at FF from -5.3 ps to -48.7 ps on
+scan-in pins of the banks' held data, which is why the second round is
+needed. Clock insertion from the partition's pin, over 4,327 registers::
+
+    slow     203.7 to 322.0 ps, mean 264.7 ps
+    typical  164.5 to 262.4 ps, mean 210.5 ps
+    fast     141.8 to 230.0 ps, mean 180.8 ps
+
+Top, run top-20
+---------------
+
+The top of commit a9b65fd (RTL of commit ddcc299) on the views of run
+pf-22. The die is 260.01 x 173.34 um, 0.8 um wider and 0.5 um higher than
+before, since the index file's synthesized area grew by 2.7% (5,342 um2
+against 5,203 um2 for the top's cells) and the flow sizes the die from it.
+Flow figures::
+
+    gpl        functional setup -56.9 ps   hold +20.1 ps   41,592 cells
+    place      functional setup  -0.0 ps   hold +36.5 ps
+    cts        setup  +2.9 ps   hold  +3.9 ps   44,366 cells
+    grt        setup -12.2 ps   hold  -3.2 ps   no overflow, 22.6% of the tracks
+    eco in     setup -73.8 ps   hold  -9.3 ps   0 router violations
+    new route  setup  -2.0 ps   hold  -0.3 ps   after 245 cells repaired
+    final      setup +19.5 ps   hold  +5.0 ps   after the second round's 52 cells
+
+Detailed routing converged in 29 minutes on eight threads::
+
+    [INFO DRT-0199]   Number of violations = 20440, 4884, 4104, 174, 9, 7, 2, 2, 0
+
+The ECO took 39 minutes, its new route of every signal net included, and
+left no router violation after either round. The top's registers run 416
+to 471 ps from the clock port at the slow corner (mean 437 ps), 263 to 307
+ps at the fast corner.
+
+Sign-off, runs pf-22 and top-20
+-------------------------------
+
+``signoff run signoff/NAME.toml --record``, every mode, SS, TT and FF::
+
+    srq_pf   SIGNOFF OPEN, 26 passed; open: clocks, electrical
+             setup +10.8 ps (SS), hold +2.1 ps (FF), IR 0.519%, 27.0 mW,
+             0 router violations, DRC and LVS clean, coverage 100/100%,
+             mutants 90/80%
+             electrical: 50 pins over the 320 ps slew limit at SS (worst
+             560.6 ps, two-pin nets of placement buffers about 100 um long)
+             clocks: 78.5 ps of clock slew at TT on 8 of 4,327 pins
+
+    srq_top  setup +19.5 ps (SS), hold +1.5 ps (FF), IR 1.049% (7.3 mV),
+             33.2 mW, 0 router violations, DRC clean, clock 455 ps mean at
+             SS with 55 ps skew and 41.5 ps slew, coverage 99.8/99.3%,
+             mutants 100/75%
+             lvs: 1 short, pf_axi_arlen[5] to [6] to [7]
+             levels: srq_pf's run is OPEN
+
+The partition's first sign-off of pf-22 stopped in its bench: its design
+file lists the RTL files that the bench builds around the partition, and
+it did not yet name the index file's package and group module (commit
+d9f73e2). The top's first sign-off read FAIL only because the pending rows
+of top-18 (routing, DRC, IR, slack, clocks, electrical) found nothing left
+to excuse; with the rows removed it was run again.
+
+The LVS short comes from the partition's synthesis, which maps a module's
+constants to one tie cell: ``axi_arlen[7:5]`` are constant, and the
+partition's netlist reads ``assign axi_arlen[6] = axi_arlen[5]`` and
+``assign axi_arlen[7] = axi_arlen[5]``.
+
+Project checks on the final netlists of pf-22 and top-20::
+
+    check-scan         PASS  28 chains, 8,736 flops at the top, 4,327 in the partition
+    check-reset        PASS  20 control outputs known from cycle 2 (the RTL is not
+                             counted: Icarus does not parse index_group.sv, as it did
+                             not parse index_file.sv before)
+    check-power-down   PASS  3 supply cycles, 8 rst_n pulses, 2,558 doorbells, 0 unknowns
+    check-bist         PASS  13 RAMs
+    check-area         PASS  flat utilization 52.6%, SLVT 22.3% of 78,729 cells
+    check-flat-timing  FAIL  setup -41.4 ps at SS (func, pf_off, mbist), hold -2.9 ps at SS;
+                             L2 to L3 +325.9 ps, grant to queue +340.1 ps, queue to RAM
+                             +157.8 ps; one driver partially annotated (the tie net above)
+    check-flat-clock   FAIL  clk insertion 503.4 ps and skew 131.4 ps at SS, 388.9 and
+                             97.1 ps at TT, 334.8 and 87.5 ps at FF
+
+The flat setup miss is the synchronized reset through the power
+controller's combinational reset (review L6) into the partition's lane 3
+clock gates: launched at 496.9 ps from the top's reset synchronizer and
+captured at 304.5 ps inside the partition. Each level alone meets it.

@@ -14,32 +14,36 @@ configuration ring node, power controller, clamps). It holds 48 SRQs
 
 ![srq_top after routing](runs/srq_top_routed.png)
 
-The picture is the routed top of run top-18 (M2 to M7 in colour), with the
-partition in the north and east and the index file in the south strip,
-where its wiring still overflows detailed routing.
+The picture is the routed top of run top-20 (M2 to M7 in colour), with the
+partition in the north and east, the index file in the south strip and the
+context RAM at the strip's east end.
 
 ## Status
 
 The design is not signed off. Both levels have been taken from the RTL of
-commit 398a3f8 to GDS and through `signoff run`. The partition (run pf-21)
-fails only its slack check: setup -11.1 ps on 14 endpoints and hold
--18.8 ps on 56 scan-in pins, both left by the ECO's new route; its 26 other
-checks pass, among them every layout, decks, equivalence, crossings,
-netlist-simulation, clock, power and IR check. The top's global route came
-down from 30,808 overflowing cells (run top-12) to 444 (run top-18), but
-detailed routing does not converge in the index file's strip (94,289
-violations in its second iteration, run top-16), so this pass routed the
-top on with two iterations to reach GDS and sign-off with its routing
-faults listed. Every miss stands in `signoff/pending` with its figure. The
-RTL is not frozen: the index file's placement (each SRQ's registers spread
-over most of the strip) and the partition's grant pins are the next steps
-(`runs/second_pass.rst`).
+commit ddcc299 to GDS and through `signoff run` in every mode, and every
+miss stands in `signoff/pending` with its figure. Both levels route with
+no violation. The partition (run pf-22) ends OPEN with 26 checks passing;
+its slack is met, and two listed misses remain: 50 pins over the slew limit
+and clock slew of 78.5 ps at TT on 8 pins. The top (run top-20) ends OPEN:
+its routing, DRC, IR, slack, clock and electrical checks pass, and one
+LVS short stays open, where one tie cell inside the partition drives three
+constant output bits. Over both levels, flat timing misses by -41.4 ps on
+the reset into the partition's clock gates, and clock insertion and skew
+miss their targets (503.4 ps and 131.4 ps at SS).
+
+The top's routing converged once the index file's SRQs were grouped in
+modules of eight that synthesis keeps apart (`runs/third_pass.rst`):
+synthesis of the flat file had mixed the selects of all SRQs, so that no
+placement could keep an SRQ together. The RTL is frozen at commit ddcc299;
+a later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/table.csv`, records in
-`runs/`). "pf-21" and "top-18" are `signoff run signoff/NAME.toml --record`
-on those runs' layouts (RTL of commit 398a3f8), with extracted parasitics
+`runs/`). "pf-22" and "top-20" are `signoff run signoff/NAME.toml --record`
+on those runs' layouts (RTL of commit ddcc299), with extracted parasitics
 at SS, TT and FF and 5% OCV (`runs/signoff.csv`); "bench", "coverage" and
 "mutants" are their RTL checks.
 
@@ -49,32 +53,36 @@ at SS, TT and FF and 5% OCV (`runs/signoff.csv`); "bench", "coverage" and
 | Throughput, lanes on distinct banks | 4.0 WQEs a cycle | 4.000 | bench, `test=distinct` |
 | Throughput, SRQs spread evenly, refill streaming | at least 2.5 | 2.733 | bench, `test=spread` |
 | Refill rate | at least 2.0 WQEs a cycle | 2.000 | bench, `test=refill` |
-| Bench runs | all pass | 12 of 12 at both levels, and on both levels' synthesized and final netlists from three seeds and all-ones | bench, pf-21 and top-18 gatesim |
-| Line and branch coverage | at least 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage, pf-21 and top-18 |
-| Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 85% | mutants, pf-21 and top-18 |
-| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup -11.1 ps on 14 endpoints (SS); hold -18.8 ps on 56 scan-in pins (FF); index-interface outputs met | pf-21 |
-| Clock, srq_pf alone | 200 ps of the insertion limit | 288 ps mean from its pin at SS, 72 ps skew, 56.0 ps slew (limit 60), port skew 36.8 ps | pf-21 |
-| Static IR drop, srq_pf | 0.8% at the peak workload | 0.496% (3.5 mV), power 27.0 mW | pf-21 |
-| Routing and decks, srq_pf | no violation | 0 router violations, DRC and LVS clean, equivalence proved | pf-21 |
+| Bench runs | all pass | 12 of 12 at both levels, and on both levels' synthesized and final netlists from three seeds and all-ones | bench, pf-22 and top-20 gatesim |
+| Line and branch coverage | at least 90% | top 99.8% and 99.3%, partition 100% and 100% | coverage, pf-22 and top-20 |
+| Mutants caught, all and control | 85% and 70% | partition 90% and 80%, top 100% and 75% | mutants, pf-22 and top-20 |
+| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup +10.8 ps (SS), hold +2.1 ps (FF); index-interface outputs met; 50 pins over the 320 ps slew limit at SS (worst 560.6 ps) | pf-22 |
+| Clock, srq_pf alone | 200 ps of the insertion limit | 295 ps from its pin at SS (registers 204 to 322 ps), 114 ps skew, 78.5 ps slew at TT on 8 pins (limit 60), port skew 57.8 ps | pf-22 |
+| Static IR drop, srq_pf | 0.8% at the peak workload | 0.519% (3.6 mV), power 27.0 mW | pf-22 |
+| Routing and decks, srq_pf | no violation | 0 router violations, DRC and LVS clean, equivalence proved | pf-22 |
 | Grant path of the index file alone | 700 ps budget | +194.8 ps slack, no wire | runs/index_file_r6.rst |
-| Routing, srq_top | no overflow, no violation | global route 444 over capacity; detailed routing ended after two iterations: 50,859 router violations and 24,544 shorts at sign-off | top-18 |
-| Static IR drop, srq_top | 1.6% at the peak workload | VSS 4.94% on rails that routing shorts join; power 33.7 mW | top-18 |
-| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -459.8 ps (SS), hold -90.3 ps (FF); L2 to L3 grant +320.6 ps, grant to RAM +154.3 ps | `make check-flat-timing`, pf-21 and top-18 |
-| Clock insertion and skew over both levels | 350 ps and 80 ps | 600.9 ps and 177.3 ps at SS, 408.1 ps and 135.0 ps at FF | `make check-flat-clock`, pf-21 and top-18 |
-| Flat utilization, SLVT share | 53%, at most 35% | 53.1%, 18.7% of 79,975 cells | `make check-area`, pf-21 and top-18 |
-| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels, 8,736 flops) shift a random pattern through | `make check-scan`, final netlists of pf-21 and top-18 |
-| Four-state reset | no control output unknown | 20 control outputs known from cycle 2 on the final netlists | `make check-reset`, pf-21 and top-18 |
-| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,558 doorbells, 0 unknowns; fails with one clamp removed | `make check-power-down`, final netlists of pf-21 and top-18 |
-| Memory BIST | all 13 RAMs pass | passes over the ring; fails with a stuck bit in each RAM type | `make check-bist`, final netlists of pf-21 and top-18 |
-| Placed cells | about 50,000 | 79,975 over both levels (34,608 in the partition) | `make check-area`, pf-21 and top-18 |
+| Routing, srq_top | no overflow, no violation | global route without overflow (22.6% of the tracks), 0 router violations after nine iterations and both ECO rounds, DRC clean; LVS: 1 short of three constant partition outputs | top-20 |
+| Static IR drop, srq_top | 1.6% at the peak workload | 1.049% (7.3 mV); power 33.2 mW | top-20 |
+| Setup and hold, srq_top | 1.25 ns, every mode, SS to FF | setup +19.5 ps (SS), hold +1.5 ps (FF), with the partition's timing views | top-20 |
+| Clock, srq_top | tree from the southwest corner | 455 ps mean at SS, 55 ps skew, 41.5 ps slew (limit 60), port skew 19.4 ps | top-20 |
+| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -41.4 ps (SS, reset into the partition's clock gates), hold -2.9 ps (SS); L2 to L3 grant +325.9 ps, grant to RAM +157.8 ps | `make check-flat-timing`, pf-22 and top-20 |
+| Clock insertion and skew over both levels | 350 ps and 80 ps | 503.4 ps and 131.4 ps at SS, 334.8 ps and 87.5 ps at FF | `make check-flat-clock`, pf-22 and top-20 |
+| Flat utilization, SLVT share | 53%, at most 35% | 52.6%, 22.3% of 78,729 cells | `make check-area`, pf-22 and top-20 |
+| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels, 8,736 flops) shift a random pattern through | `make check-scan`, final netlists of pf-22 and top-20 |
+| Four-state reset | no control output unknown | 20 control outputs known from cycle 2 on the final netlists | `make check-reset`, pf-22 and top-20 |
+| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,558 doorbells, 0 unknowns; fails with one clamp removed | `make check-power-down`, final netlists of pf-22 and top-20 |
+| Memory BIST | all 13 RAMs pass | passes over the ring; fails with a stuck bit in each RAM type | `make check-bist`, final netlists of pf-22 and top-20 |
+| Placed cells | about 50,000 | 78,729 over both levels (34,115 in the partition) | `make check-area`, pf-22 and top-20 |
 
 The placed cell count misses its target. The index file keeps about 80 bits
 of state with their own next-state and compare logic for each SRQ, and
 synthesizes to about twice the planned 16,000 cells at 48 SRQs once the
 mapper's buffers are removed.
 `SRQ_COUNT` was set to 48, the lowest accepted count, which comes nearest to
-50,000 (runs/synthesis.rst). The same logic overflows the top's global route
-in the south strip under the partition (`runs/first_full_pass.rst`).
+50,000 (runs/synthesis.rst). Flat, the same logic overflowed the top's
+global route in the south strip under the partition
+(`runs/first_full_pass.rst`, `runs/second_pass.rst`); in groups of eight
+SRQs kept as modules it routes (`runs/third_pass.rst`).
 
 ## Building
 
