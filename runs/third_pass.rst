@@ -139,7 +139,8 @@ Sign-off, runs pf-22 and top-20
              560.6 ps, two-pin nets of placement buffers about 100 um long)
              clocks: 78.5 ps of clock slew at TT on 8 of 4,327 pins
 
-    srq_top  setup +19.5 ps (SS), hold +1.5 ps (FF), IR 1.049% (7.3 mV),
+    srq_top  SIGNOFF OPEN, 27 passed; open: lvs, levels
+             setup +19.5 ps (SS), hold +1.5 ps (FF), IR 1.049% (7.3 mV),
              33.2 mW, 0 router violations, DRC clean, clock 455 ps mean at
              SS with 55 ps skew and 41.5 ps slew, coverage 99.8/99.3%,
              mutants 100/75%

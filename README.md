@@ -24,13 +24,14 @@ The design is not signed off. Both levels have been taken from the RTL of
 commit ddcc299 to GDS and through `signoff run` in every mode, and every
 miss stands in `signoff/pending` with its figure. Both levels route with
 no violation. The partition (run pf-22) ends OPEN with 26 checks passing;
-its slack is met, and two listed misses remain: 50 pins over the slew limit
-and clock slew of 78.5 ps at TT on 8 pins. The top (run top-20) ends OPEN:
-its routing, DRC, IR, slack, clock and electrical checks pass, and one
-LVS short stays open, where one tie cell inside the partition drives three
-constant output bits. Over both levels, flat timing misses by -41.4 ps on
-the reset into the partition's clock gates, and clock insertion and skew
-miss their targets (503.4 ps and 131.4 ps at SS).
+its slack is met, and two listed misses remain: 50 pins over the slew
+limit and clock slew of 78.5 ps at TT on 8 pins. The top (run top-20) ends
+OPEN with 27 checks passing: its routing, DRC, IR, slack, clock and
+electrical checks pass, and one LVS short stays open, where one tie cell
+inside the partition drives three constant output bits. Over both levels,
+flat timing misses by -41.4 ps on the reset into the partition's clock
+gates, and clock insertion and skew miss their targets (503.4 ps and 131.4
+ps at SS).
 
 The top's routing converged once the index file's SRQs were grouped in
 modules of eight that synthesis keeps apart (`runs/third_pass.rst`):
