@@ -41,7 +41,7 @@ $(2)_place_hash := $$(call flow_hash,flow/lib/place_detail.tcl,$$($(2)_gpl_hash)
 $(2)_cts_hash := $$(call flow_hash,flow/lib/cts.tcl flow/lib/repair_constraints.tcl flow/lib/clock_tree.tcl flow/lib/designed_tree.tcl $(8) flow/lib/report_corners.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$$($(2)_place_hash))
 $(2)_grt_hash := $$(call flow_hash,flow/lib/grt.tcl flow/lib/routing.tcl $$(wildcard flow/$(1)/routing.tcl),$$($(2)_cts_hash))
 $(2)_route_hash := $$(call flow_hash,flow/lib/route.tcl,$$($(2)_grt_hash))
-$(2)_eco_hash := $$(call flow_hash,flow/lib/eco_route.tcl,$$($(2)_route_hash))
+$(2)_eco_hash := $$(call flow_hash,flow/lib/eco_route.tcl flow/lib/eco_route.sh,$$($(2)_route_hash))
 $(2)_final_hash := $$(call flow_hash,flow/lib/final.tcl,$$($(2)_eco_hash))
 $(2)_gds_hash := $$(call flow_hash,flow/lib/gds.tcl flow/lib/stream.py flow/lib/picture.py,$$($(2)_final_hash) $(7))
 $(2)_stamps := $(FLOW_BUILD)/$(1)/stamps
@@ -74,7 +74,7 @@ $$($(2)_stamps)/route.$$($(2)_route_hash): | $$($(2)_stamps)/grt.$$($(2)_grt_has
 	$$(call flow_run,$(1),route,$(OPENROAD) -no_init -exit,flow/lib/route.tcl,$$($(2)_sdc),$$(wordlist 8,99,$(3)))
 
 $$($(2)_stamps)/eco.$$($(2)_eco_hash): | $$($(2)_stamps)/route.$$($(2)_route_hash)
-	$$(call flow_run,$(1),eco,$(OPENROAD) -no_init -exit,flow/lib/eco_route.tcl,$$($(2)_sdc),$$(wordlist 9,99,$(3)))
+	$$(call flow_run,$(1),eco,OPENROAD=$(OPENROAD) bash flow/lib/eco_route.sh,flow/lib/eco_route.tcl,$$($(2)_sdc),$$(wordlist 9,99,$(3)))
 
 $$($(2)_stamps)/final.$$($(2)_final_hash): | $$($(2)_stamps)/eco.$$($(2)_eco_hash)
 	$$(call flow_run,$(1),final,$(OPENROAD) -no_init -exit,flow/lib/final.tcl,$$($(2)_sdc),$$(wordlist 10,99,$(3)))

@@ -32,9 +32,25 @@ level_signoff() {
     [ "$status" -eq 0 ] && grep -q "^SIGNOFF PASS" build/signoff/$level.log
 }
 
+# the partition's sign-off runs beside the top's layout, which reads only the partition's views
+pf_signoff() {
+    level_signoff srq_pf > build/signoff/srq_pf.status 2>&1
+}
+
 step "ram views" make libs
-step "layout of both levels and hand-off views" make handoff
-step "srq_pf signoff" level_signoff srq_pf
+step "layout of the partition and its views" make pf-gds pf-views
+mkdir -p build/signoff
+rm -f build/signoff/srq_pf.status
+pf_signoff &
+pf_signoff_pid=$!
+step "layout of the top and hand-off views" make handoff
+pf_signoff_wait() {
+    wait "$pf_signoff_pid"
+    local status=$?
+    cat build/signoff/srq_pf.status
+    return "$status"
+}
+step "srq_pf signoff" pf_signoff_wait
 step "srq_top signoff" level_signoff srq_top
 step "check-flat-clock at the clock-tree stage" make check-flat-clock CHECK_STAGE=6_1_cts
 for target in check-floorplan check-scan check-reset check-power-down check-bist \

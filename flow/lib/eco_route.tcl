@@ -4,7 +4,9 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/report_corners.tcl
 source flow/lib/clock_tree.tcl
-read_db $out/6_3_route.odb
+# the routed level, or in the fallback session the level as the first round repaired and placed it
+set eco_new_global_route [expr {[info exists ::env(ECO_NEW_GLOBAL_ROUTE)] && $::env(ECO_NEW_GLOBAL_ROUTE)}]
+read_db [expr {$eco_new_global_route ? "$out/6_4_eco_placed.odb" : "$out/6_3_route.odb"}]
 set ::clock_tree_built 1
 read_constraints
 source flow/lib/repair_constraints.tcl
@@ -12,12 +14,6 @@ source flow/$level/clock.tcl
 source flow/$level/eco.tcl
 source flow/lib/routing.tcl
 set block [ord::get_db_block]
-
-# a level routed with overflow keeps its routed database, since a second route would take as long
-if {[info exists eco_reroute] && !$eco_reroute} {
-  write_db $out/6_4_eco.odb
-  exit
-}
 
 # timing from the routed wires, one parasitic annotation a corner
 proc annotate_routed {name} {
@@ -70,34 +66,64 @@ proc count_markers {report} {
   return $violations
 }
 
-annotate_routed 6_3_route
-report_stage eco_in
-report_corners eco_in
-
-# cells as routed, so that only new and resized cells move
-set routed_masters [routed_masters]
-
-# The new route after repair moved setup by up to 12 ps and slew by up to 30 ps (run pf-18), so
-# the repair here keeps margins for both.
-set_max_transition 270 [current_design]
-repair_design -max_wire_length $max_wire_um
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 8
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
-
-set changed [llength [place_changed $routed_masters]]
-
-# Incremental global routing left guides that missed pins on untouched nets and detailed routing
-# stopped on them, so every signal wire is routed again from a new global route.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Routing of the first round. The repair's new and resized cells get global routes of their own
+# while every other net keeps the routes that the flow timed. Detailed routing on the kept routes of
+# nets that kept their wires stopped on DRT-1231 (a scan-enable pin without access, in a trial on
+# run pf-23), so every signal wire is removed and all nets are routed in detail on their guides. A new
+# global route of every net cost the partition 35 ps of setup (run pf-23); it stays as the second
+# session's fallback (ECO_NEW_GLOBAL_ROUTE, started by eco_route.sh) should detailed routing stop.
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "eco: $changed cells new or resized, every signal net routed again"
-# A new global route of the whole level can end a track short where the flow's own did not: run
-# pf-22's left 4 gcells one track over beside the AXI read pins. Detailed routing resolves that, and
-# its violations are counted below, so the route goes on with the overflow reported.
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+
+if {$eco_new_global_route} {
+  destroy_signal_wires
+  puts "eco: every signal net routed again from a new global route"
+  # A new global route of the whole level can end a track short where the flow's own did not: run
+  # pf-22's left 4 gcells one track over beside the AXI read pins. Detailed routing resolves that, and
+  # its violations are counted below, so the route goes on with the overflow reported.
+  global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+} else {
+  annotate_routed 6_3_route
+  report_stage eco_in
+  report_corners eco_in
+
+  # cells as routed, so that only new and resized cells move
+  set routed_masters [routed_masters]
+  global_route -start_incremental
+
+  # The new route after repair moved setup by up to 12 ps and slew by up to 30 ps (run pf-18), so
+  # the repair here keeps margins for both.
+  set_max_transition 270 [current_design]
+  repair_design -max_wire_length $max_wire_um
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 8
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
+
+  set changed [place_changed $routed_masters]
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+  puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets given new global routes"
+  write_db $out/6_4_eco_placed.odb
+  destroy_signal_wires
+  puts "eco: every signal net routed in detail on its global route"
+}
 
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 puts "eco: [count_markers $out/reports/eco_drc.rpt] violations left by the router"

@@ -12,8 +12,3 @@ set strong_scan_flop SDFHx4_ASAP7_75t_SL
 
 # a second repair round on the wires of the ECO's new route
 set eco_second_round 1
-
-# The ECO's new global route of every net cost the partition 35 ps of setup (run pf-23) and a trial
-# without its repeaters 118 ps, so the top keeps its routed database until the ECO routes
-# incrementally.
-set eco_reroute 0
