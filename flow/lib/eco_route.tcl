@@ -137,8 +137,11 @@ if {[info exists eco_second_round] && $eco_second_round} {
   report_corners eco_round
   set round_masters [routed_masters]
   global_route -start_incremental
-  repair_design -max_wire_length $max_wire_um
-  repair_timing -setup -setup_margin 5 -max_passes 4
+  # Slew, capacitance and fanout only: repeaters for wire length in this round put two BUFx2 on the
+  # partition's worst path, from lane 1 through the arbiter back to lane 1's queue registers, which
+  # went from -8 ps to -42 ps at SS (trial of this ECO on run pf-23's routed database).
+  repair_design
+  repair_timing -setup -setup_margin 5 -max_passes 8
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   set touched [dict create]
   set round_changed [place_changed $round_masters]
