@@ -107,4 +107,21 @@ foreach {x0 y0 x1 y1} [list \
   create_blockage -region [list $x0 $y0 $x1 $y1] -max_density 25
 }
 
+# pdngen cuts the core's straps inside the partition's halo, so a row that reaches into the halo
+# has the rail there without vias: the row at y 50.76 um, 0.03 um below the halo, read about ten
+# times the VSS drop of the rest of the strip (run top-21). Such rows take no cells.
+set halo_bottom [expr {$partition_y - $partition_halo}]
+set halo_top [expr {$partition_top + $partition_halo}]
+foreach row [$block getRows] {
+  set y0 [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  set y1 [expr {$y0 + [[$row getSite] getHeight] / double($dbu)}]
+  foreach edge [list $halo_bottom $halo_top] {
+    if {$y0 < $edge && $y1 > $edge} {
+      puts "floorplan: no cells in the row at y $y0 um, which reaches into the partition's halo"
+      create_blockage -region [list [expr {$partition_x - $partition_halo}] $y0 \
+        [expr {$partition_east + $partition_halo}] $y1]
+    }
+  }
+}
+
 place_level_pins
