@@ -96,3 +96,7 @@ pf-23 designed clock tree,srq_pf,place,-88.6,-5349.6,-1.1,9.2,,,28371,3915.3,fou
 pf-23 designed clock tree,srq_pf,cts,0.1,0.0,0.1,10.0,,,32228,4282.1,fourth_pass.rst
 pf-23 designed clock tree,srq_pf,grt,-7.5,-68.9,-7.5,2.8,0,,33144,4384.3,fourth_pass.rst
 pf-23 designed clock tree,srq_pf,final,-51.3,-978.7,-51.3,4.5,0,60,,,fourth_pass.rst
+pf-23 ECO trial on guides,srq_pf,final,-42.4,-959.7,-42.4,8.4,0,0,,,fifth_pass.rst
+pf-23 ECO trial on guides without length repeaters in round 2,srq_pf,final,7.0,0.0,7.0,8.2,0,0,,,fifth_pass.rst
+release attempt 590b6e1 at 15% reserve,srq_pf,grt,,,,,58,,,,fifth_pass.rst
+top-21 placement trial without the rows in the halo,srq_top,place,-62.3,-62.6,2.9,38.7,,,43514,5748.4,fifth_pass.rst

@@ -1,0 +1,110 @@
+Fifth pass: the ECO's routing, the north-east pins and the row under the partition
+==================================================================================
+
+This pass changed how the ECO stage routes, the partition's routing reserve
+and the top's rows beside the partition, ahead of the release run. Each
+change was judged on a copy of a database of runs pf-23 and top-21, or of
+the first attempt at the release run, in a scratch folder. Figures named
+"flow" come from the flow's own reports (OpenROAD extraction, 5% derate, SS
+for setup and FF for hold).
+
+The ECO's routing
+-----------------
+
+Run pf-23 read -11.7 ps of setup after routing. Its ECO repaired timing,
+then removed every signal wire and routed the whole partition again from a
+new global route, which left -46.6 ps, and a second round of repair brought
+-51.3 ps (``signoff`` read the same). The 13 pins over the slew limit
+(worst 922 ps) came from the same new route: ``g_bank[1].u_bank/net10495``,
+a two-pin net 51 um long at y 96 um, was routed down a channel between the
+RAMs to y 5 um, along under them and back up, and ``signoff``'s SS
+parasitics gave it 14.1 kOhm and 52.7 fF.
+
+A trial of an incremental route had stopped on ``DRT-1231`` (a scan-enable
+pin without access point, on a net that kept its wires), 0.70 um from the
+nearest new hold buffer. The trials below ran the ECO stage on a copy of
+pf-23's routed database (``6_3_route.odb``) at 8 threads, then the final
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - ECO routing
+     - after round 1 (ps)
+     - final (ps)
+     - slew at SS (flow, 320 ps)
+   * - New global route of every net, then detailed routing (run pf-23)
+     - -46.6
+     - -51.3
+     - 13 pins, worst 922 ps
+   * - Incremental global route for the repaired cells' nets, every
+       signal wire removed and routed in detail on its guide
+     - -29.3
+     - -42.4
+     - not read
+   * - The same, and a second round without repeaters for wire length,
+       with eight passes of setup repair
+     - -27.5
+     - +7.0 (hold +8.2)
+     - none
+
+The router left no violation in any trial. In the second trial the second
+round's ``repair_design -max_wire_length 60`` put two BUFx2 on the worst
+path, from ``g_lane[1].u_lane/eligible_old`` through the arbiter and back
+to lane 1's queue registers (41 and 54 ps each), and setup repair with four
+passes did not undo them. The launch register's clock arrives 54.6 ps after
+the capture register's on that path, and the path crosses from lane 1 to
+the arbiter and back through 14 repeaters.
+
+The ECO stage now keeps the flow's global routes, gives the repaired cells'
+nets new ones incrementally, removes every signal wire and routes in detail
+on the guides (``flow/lib/eco_route.tcl``). The database before detailed
+routing is written, and should detailed routing stop, ``eco_route.sh``
+starts a second session that routes every net from a new global route, as
+before. The second round repairs slew, capacitance and fanout only, then
+setup with eight passes. The top runs its ECO again.
+
+The partition's north-east pins
+-------------------------------
+
+The first attempt at the release run (commit 590b6e1) stopped at the
+partition's global route after the clock tree:
+
+::
+
+    M2   408529  126157  30.88%  1 / 0 /  3
+    M6   511508   94684  18.51%  1 / 0 / 14
+    M7   451647   13086   2.90%  0 / 1 / 41
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow lay in gcells at x 234 to 236.5 um and y 97 to 114 um, where
+the AXI read-data pins reach the east edge on M4, one track over in each.
+The partition's RTL had changed since pf-23 (the test-mode reset and BIST
+compare), and with it the placement. On a copy of the clock-tree database,
+global routing alone:
+
+=================================================  ======================
+Setting                                            Result
+=================================================  ======================
+15% reserve on M4 to M7 (as before)                 58 over, 4 gcells listed
+Clock rule at single spacing                       20 gcells over
+12% reserve on M4 to M7                            5 gcells over
+10% reserve on M4 to M7                            none
+=================================================  ======================
+
+The partition now reserves 10% on M4 to M7 (``flow/srq_pf/routing.tcl``);
+M5 to M7 stay under 20% used.
+
+The top's row under the partition
+---------------------------------
+
+Run top-21's VSS drop of 1.82% lay in the row at y 50.76 um. The
+partition sits at y 51.792 um with a halo of 1.0 um, so that row reaches
+0.24 um into the halo, where pdngen cuts the core's straps; its upper rail
+(VSS) had no vias to the straps and was fed only along M1 and M2 from the
+row's ends, while 153 cells stood in it. The top's floorplan now blocks
+every row that reaches into the partition's halo, which are the rows at
+y 50.76 um and y 168.21 um. A trial placement of the top on run pf-23's
+views left only the rows' end caps there, and the same slack at placement as
+top-21 (setup -62.3 ps over all modes, functional +2.9 ps).
