@@ -576,8 +576,11 @@ mutants change nothing that a port, register or figure shows:
        outstanding mark, which the drain also waits on; the order term is
        already 0 whenever it is used.
 
-Two survivors of the partition's draw in ``bank_arbiter``
-(``!take[l][0]`` and ``write_busy`` stuck at 1 in ``request_young``) were
-caught by the ``latency`` run in a Verilator run of a mutated copy, but
-still survive ``signoff``'s mutant run. That difference has not been
-explained.
+Two mutants of the partition's draw in ``bank_arbiter`` (``!take[l][0]``
+and ``write_busy`` stuck at 1 in ``request_young``) change one generate
+instance only, so that the younger candidate of lane 0 may ask for bank 3
+after its oldest has won, or that of lane 2 never asks for bank 1. The
+contended cases of the ``latency`` run now use all four banks with each lane
+as the hog and catch both in
+``signoff run signoff/srq_pf.toml --only lock,design,bench,coverage,mutants``
+(18 of 20 control mutants caught).

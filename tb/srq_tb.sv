@@ -1388,17 +1388,26 @@ module srq_tb;
     int latencies [3][$];
     rotation_calibrate();
     for (int hog = 0; hog < LANES; hog++) begin
-      banks = '{'{}, '{0, 0, 1, 1}, '{0, 1}};
-      latencies = '{'{}, '{6, 6, 6, 6}, '{8, 8}};
-      contend_case("contended case one", hog, hog, banks, latencies);
-      banks = '{'{}, '{0, 0, 1, 2, 1, 3}, '{0, 1, 2, 3}};
-      latencies = '{'{}, '{6, 6, 6, 6, 6, 6}, '{8, 8, 8, 8}};
-      contend_case("contended case two", hog, hog + 2, banks, latencies);
-      banks = '{'{0}, '{0, 1, 1}, '{0, 1}};
-      latencies = '{'{6}, '{7, 7, 7}, '{8, 8}};
-      contend_case("contended case three", hog, hog + 1, banks, latencies);
+      // top up to 24 landed WQEs per SRQ
+      for (int s = 0; s < 32; s++)
+        if (abs_pi(s) - abs_ci(s) < 24)
+          void'(post(s, 24 - (abs_pi(s) - abs_ci(s))));
+      wait_refill_idle(40);
+
+      // each case on all four banks, so that every lane meets every bank in every role
+      for (int turn = 0; turn < 4; turn++) begin
+        banks = '{'{}, '{0, 0, 1, 1}, '{0, 1}};
+        latencies = '{'{}, '{6, 6, 6, 6}, '{8, 8}};
+        contend_case("contended case one", hog, turn, banks, latencies);
+        banks = '{'{}, '{0, 0, 1, 2, 1, 3}, '{0, 1, 2, 3}};
+        latencies = '{'{}, '{6, 6, 6, 6, 6, 6}, '{8, 8, 8, 8}};
+        contend_case("contended case two", hog, turn, banks, latencies);
+        banks = '{'{0}, '{0, 1, 1}, '{0, 1}};
+        latencies = '{'{6}, '{7, 7, 7}, '{8, 8}};
+        contend_case("contended case three", hog, turn, banks, latencies);
+      end
     end
-    $display("latency: the three contended cases met with each lane as the hog");
+    $display("latency: the three contended cases met with each lane as the hog on every bank");
   endtask
 
   task automatic run_race();
