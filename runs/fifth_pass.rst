@@ -108,3 +108,25 @@ every row that reaches into the partition's halo, which are the rows at
 y 50.76 um and y 168.21 um. A trial placement of the top on run pf-23's
 views left only the rows' end caps there, and the same slack at placement as
 top-21 (setup -62.3 ps over all modes, functional +2.9 ps).
+
+The ECO in the release run
+--------------------------
+
+In the release run the partition read -32.3 ps of setup and -9.3 ps of
+hold (469 endpoints at FF) after routing, against -11.7 and -4.0 ps in
+pf-23. The ECO's repair added 590 cells, 524 of them hold buffers, and 261
+of all new cells stood at x 220 to 240 um and y 80 to 120 um, the corner
+where the AXI read-data inputs enter and where global routing had
+overflowed at 15% reserve. Detailed routing on the kept guides then did not
+converge:
+
+::
+
+    Completing 100% with 18639 violations.     (iteration 0)
+    Completing 100% with 3905 violations.      (iteration 3)
+    Completing 100% with 3212 violations.      (iteration 8)
+
+The route stage before it had fallen to 528 at the same iteration and
+ended clean. The first session was stopped after the ninth iteration, and
+``eco_route.sh`` went on with its second session, a new global route of
+every net.
