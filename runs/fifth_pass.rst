@@ -129,4 +129,26 @@ converge:
 The route stage before it had fallen to 528 at the same iteration and
 ended clean. The first session was stopped after the ninth iteration, and
 ``eco_route.sh`` went on with its second session, a new global route of
-every net.
+every net. That route converged no better with the same cells in place:
+
+::
+
+    Completing 100% with 3006 violations.      (iteration 1)
+    Completing 100% with 631 violations.       (iteration 10)
+    Completing 100% with 554 violations.       (iteration 13)
+
+It was stopped in its fourteenth iteration, after 58 minutes of ECO in
+all, since the top's layout still had to follow within the session. The
+release run then went on with the route stage's database standing as the
+ECO's result (``6_3_route.odb`` copied to ``6_4_eco.odb`` and the ECO's
+stamp set by hand), so the partition of the release carries no ECO and
+keeps the route stage's -32.3 ps of setup and -9.3 ps of hold at the
+flow's reading.
+
+The hold misses after routing are scan-in paths of the refill engine's AXI
+data registers (``u_refill/mid_data``, ``beat_data``) and of lane 3's
+response registers, shift paths between neighbouring registers on
+different leaves, worst -9.3 ps at FF. A later run needs them repaired
+with fewer cells in that corner, for example by a smaller hold margin in
+the ECO, by delay cells in place of buffer chains, or by more hold margin
+before routing where the corner still has room.
