@@ -88,11 +88,6 @@ what = "unread_input"
 names = ["ix_offer_context[59]", "ix_offer_context[60]", "ix_offer_context[61]", "ix_offer_context[62]", "ix_offer_context[63]"]
 reason = "bits 63 to 59 of the context word are reserved and written as 0"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the top applies test mode to the partition's reset and clock gate, and the partition's own clock gates take scan_en, so no partition logic reads the port"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
