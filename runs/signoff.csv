@@ -6,18 +6,18 @@ srq_pf,bench_peak_end_ns,33011.9
 srq_pf,bench_peak_start_ns,28012.9
 srq_pf,bench_refill_wqe_per_cycle,2
 srq_pf,bench_spread_wqe_per_cycle,2.695
-srq_pf,cell_area_um2,4420.7
+srq_pf,cell_area_um2,4326.91
 srq_pf,core_area_um2,27355
 srq_pf,die_area_um2,27737.9
 srq_pf,excepted_endpoints,0
 srq_pf,exceptions,4
-srq_pf,hold_slack_ns,0.004493
+srq_pf,hold_slack_ns,-0.008163
 srq_pf,period_ns,1.25
-srq_pf,power_mw,26.6805
-srq_pf,setup_slack_ns,-0.051314
-srq_pf,synth_cells,24989
-srq_pf,timed_endpoints,32030
-srq_pf,wire_length_um,398952
+srq_pf,power_mw,26.175
+srq_pf,setup_slack_ns,-0.032304
+srq_pf,synth_cells,24919
+srq_pf,timed_endpoints,32009
+srq_pf,wire_length_um,376162
 srq_top,bench_consume_latency_cycles,6
 srq_top,bench_cycles,38374
 srq_top,bench_distinct_wqe_per_cycle,4
@@ -25,16 +25,16 @@ srq_top,bench_peak_end_ns,33011.9
 srq_top,bench_peak_start_ns,28012.9
 srq_top,bench_refill_wqe_per_cycle,2
 srq_top,bench_spread_wqe_per_cycle,2.695
-srq_top,cell_area_um2,5899.45
+srq_top,cell_area_um2,5945.24
 srq_top,core_area_um2,44603.3
 srq_top,die_area_um2,45070.1
-srq_top,excepted_endpoints,9918
+srq_top,excepted_endpoints,9924
 srq_top,exceptions,12
-srq_top,hold_slack_ns,-0.004058
+srq_top,hold_slack_ns,-0.005478
 srq_top,max_delays_ns,1.25
 srq_top,period_ns,1.25
-srq_top,power_mw,33.0602
-srq_top,setup_slack_ns,-0.061535
+srq_top,power_mw,32.6212
+srq_top,setup_slack_ns,0.016045
 srq_top,synth_cells,42559
-srq_top,timed_endpoints,39971
-srq_top,wire_length_um,363587
+srq_top,timed_endpoints,39983
+srq_top,wire_length_um,358577
