@@ -100,3 +100,11 @@ pf-23 ECO trial on guides,srq_pf,final,-42.4,-959.7,-42.4,8.4,0,0,,,fifth_pass.r
 pf-23 ECO trial on guides without length repeaters in round 2,srq_pf,final,7.0,0.0,7.0,8.2,0,0,,,fifth_pass.rst
 release attempt 590b6e1 at 15% reserve,srq_pf,grt,,,,,58,,,,fifth_pass.rst
 top-21 placement trial without the rows in the halo,srq_top,place,-62.3,-62.6,2.9,38.7,,,43514,5748.4,fifth_pass.rst
+release 7f68cfb,srq_pf,place,-20.2,-1348.7,-0.2,9.2,,,28181,3904.4,release_1_0.rst
+release 7f68cfb,srq_pf,cts,2.8,0.0,2.8,10.0,,,31891,4264.1,release_1_0.rst
+release 7f68cfb,srq_pf,grt,-3.7,-7.2,-3.7,3.6,0,,32501,4326.9,release_1_0.rst
+release 7f68cfb,srq_pf,final,-32.3,-1104.7,-32.3,-9.3,0,0,,,release_1_0.rst
+release 7f68cfb,srq_top,place,-36.6,-48.8,-0.4,30.6,,,43579,5743.1,release_1_0.rst
+release 7f68cfb,srq_top,cts,0.5,0.0,0.5,5.0,,,44406,5898.0,release_1_0.rst
+release 7f68cfb,srq_top,grt,-10.0,-15.1,-10.0,-3.8,0,,44617,5927.4,release_1_0.rst
+release 7f68cfb,srq_top,final,16.0,0.0,16.0,5.0,0,0,,,release_1_0.rst
