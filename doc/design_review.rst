@@ -584,3 +584,8 @@ contended cases of the ``latency`` run now use all four banks with each lane
 as the hog and catch both in
 ``signoff run signoff/srq_pf.toml --only lock,design,bench,coverage,mutants``
 (18 of 20 control mutants caught).
+
+Two survivors of the release run's draws have neither a test nor an
+argument yet: in the partition, ``pf_mbist``'s ``reading`` stuck at 0 in
+the compare at address 1, and at the top, the refill engine's reset of
+``stage_valid`` lost (``rtl/refill_engine.sv``, line 398). Both are open.

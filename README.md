@@ -14,51 +14,47 @@ configuration ring node, power controller, clamps). It holds 48 SRQs
 
 ![srq_top and srq_pf by unit](runs/srq_top_units.png)
 
-The picture (`make layout-picture`) shows the routed top of run top-21 with
-the partition of run pf-23 in the north and east, cells coloured by unit and
-RAMs outlined: the index file fills the south strip, the lanes the
-partition's north strip and the refill engine its east end.
+The picture (`make layout-picture`) shows the routed top of the release run
+with its partition in the north and east, cells coloured by unit and RAMs
+outlined: the index file fills the south strip, the lanes the partition's
+north strip and the refill engine its east end.
 
 ## Status
 
-The design is not signed off and is not released. Both levels now build
-their clock trees by script (`runs/fourth_pass.rst`), and over both levels
-the tree meets its targets at the clock-tree stage (342.3 ps insertion,
-30.9 ps skew at SS) but its insertion grows to 379.5 ps once routed, against
-350 ps; skew stays within 80 ps at every corner. The last layouts are runs
-pf-23 (partition) and top-21 (top), made from commit df97e38 and 3255ee8
-with the RTL of commit 5de0715.
+The design is not signed off. Release 1.0 is the layout of the release run,
+`make signoff` from a clean checkout of commit 7f68cfb (`runs/release_1_0.rst`),
+and it carries these misses, each in `signoff/pending` with its cause:
 
-- The partition (pf-23) ends OPEN with 21 checks passing: its clock checks, LVS, IR drop and
-  routing pass; setup misses by 51.3 ps after the ECO's new route of every
-  net, 13 pins exceed the slew limit on nets across a RAM, and the clock
-  rule's width broke two DRC rules (60 markers).
-- The top (top-21) ends OPEN with 25 checks passing: LVS now passes (a tie cell for every constant
-  bit), and so do routing, electrical, clock, equivalence and the gate-level
-  runs. Setup misses by 61.5 ps and hold by 4.1 ps, since the top kept its
-  routed database without an ECO; VSS drops 1.82% against 1.6% in the row
-  under the partition; and the clock rule broke the same two DRC rules.
-- Over both levels, flat timing has no failing path from the reset
-  synchronizer into the partition's gates any more; it misses on the top's
-  own paths above, and the L3 registers come 24.4 ps after L2 against 0 to
-  20 ps.
-- The bench found two design faults after these layouts (a test-mode
-  reset and a second BIST). Both are fixed in the RTL, where all twelve runs
-  pass, and neither fix has been through layout, so the RTL is newer than
-  both layouts.
+- The partition ends OPEN on slack alone (27 checks pass): setup -32.3 ps
+  at SS on 84 endpoints and hold -8.2 ps at FF on 36 scan-in paths. Its ECO
+  crowded 524 hold buffers into the corner where the AXI data enters and
+  did not converge in 58 minutes, so the release keeps the partition as
+  routed, without the ECO (`runs/fifth_pass.rst`).
+- The top ends OPEN on slack, clocks and levels (26 checks pass): one hold
+  endpoint at `scan_in[17]` (-5.5 ps at FF), 9 of 4,413 clock pins at
+  65.7 ps of slew at TT against 60 ps, and the partition's OPEN run.
+- Over both levels the routed clock insertion is 374.2 ps against 350 ps
+  (skew 60.1 ps meets 80 ps), and the index file's L3 registers are clocked
+  30.4 ps after the partition's L2 registers against 0 to 20 ps.
 
-Every miss stands in `signoff/pending` with its figure and cause, and the
-open cases are in the design review (*Carnallite-SRQ design review*,
-*Clock-tree revision*). `make signoff` has not been run whole from a clean
-checkout.
+Closed since the previous layouts: slew in the partition (0 pins over, was
+13), the clock rule's DRC markers (none, was 232), the top's VSS drop
+(1.123%, was 1.82%), the top's setup (+16.0 ps, was -61.5 ps) and the
+bench's two unexplained survivors in `bank_arbiter`. LVS, routing,
+equivalence, gate-level runs, IR drop, power-down, BIST, scan, reset and
+area pass at both levels. The open cases are in the design review
+(*Carnallite-SRQ design review*).
+
+Release 1.0: commit 7f68cfb, built by the release run.
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/table.csv`, records in
-`runs/`). "pf-23" and "top-21" are `signoff run signoff/NAME.toml --record`
-on those layouts, with extracted parasitics at SS, TT and FF and 5% OCV
-(`runs/signoff.csv`). "bench", "coverage" and "mutants" ran on the current
-RTL with `signoff run --only lock,design,bench,coverage,mutants`.
+Each figure comes from the release run of commit 7f68cfb. "release" in the
+last column is `signoff run signoff/NAME.toml --record` on its databases,
+with extracted parasitics at SS, TT and FF and 5% OCV (`runs/signoff.csv`);
+the other entries name the make target that measured it on the same
+databases. "bench", "coverage" and "mutants" ran on the RTL of the release
+with the current bench.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -66,27 +62,29 @@ RTL with `signoff run --only lock,design,bench,coverage,mutants`.
 | Throughput, lanes on distinct banks | 4.0 WQEs a cycle | 4.000 | bench, `test=distinct` |
 | Throughput, SRQs spread evenly, refill streaming | at least 2.5 | 2.695 | bench, `test=spread` |
 | Refill rate | at least 2.0 WQEs a cycle | 2.000 | bench, `test=refill` |
-| Bench runs | all pass | 12 of 12 on the current RTL; on the netlists of pf-23, 10 of 12 (those netlists predate the RTL fixes) | bench; pf-23 and top-21 gatesim |
-| Mutants caught | bars of `signoff` | pass at both levels; 6 survivors in the partition and 4 at the top, five of them argued unobservable in the design review | mutants |
-| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup -51.3 ps (SS), hold +4.5 ps (FF); 13 pins over the 320 ps slew limit (worst 922 ps) | pf-23 |
-| Clock, srq_pf alone | 50 ps spread, 60 ps slew at TT | 201.5 to 237.6 ps behind its pin at SS (36.1 ps), slew 55.8 ps at TT, port skew 18.3 ps | pf-23 |
-| Static IR drop, srq_pf | 0.8% at the peak workload | 0.518% (3.6 mV), power 26.7 mW | pf-23 |
-| Routing and decks, srq_pf | no violation | 0 router violations, LVS clean, equivalence proved; DRC: 60 markers of M6.W.3 and M7.W.3 on the clock rule | pf-23 |
-| Routing and decks, srq_top | no violation | 0 router violations, LVS clean (the constant-output short of top-20 is gone); DRC: 172 markers of M6.W.3 and M7.W.3 on the clock rule | top-21 |
-| Static IR drop, srq_top | 1.6% at the peak workload | VSS 1.82% (12.7 mV) along the row under the partition, VDD 0.28% | top-21 |
-| IR drop summed over both levels | 3% at 1.25 times the peak workload | VSS 2.27%, VDD_PF 1.01%, VDD 0.35% | `make check-ir-sum`, pf-23 and top-21 |
-| RAM power | R8 | ring RAMs 1.5 mW, others 0.5 mW, as modeled | `make check-ram-power`, pf-23 and top-21 |
-| Setup and hold, srq_top | 1.25 ns, every mode, SS to FF | setup -61.5 ps (SS), hold -4.1 ps (FF), no ECO | top-21 |
-| Clock insertion and skew over both levels, routed | 350 ps and 80 ps | 379.5 ps and 60.5 ps at SS, 299.8 and 46.0 ps at TT, 259.7 and 39.0 ps at FF | `make check-flat-clock`, pf-23 and top-21 |
-| The same at the clock-tree stage | 350 ps and 80 ps | 342.3 and 30.9 ps at SS, 267.0 and 24.4 ps at TT, 227.3 and 25.1 ps at FF | `make check-flat-clock CHECK_STAGE=6_1_cts`, pf-23 and top-21 |
-| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -61.5 ps (SS), hold -4.1 ps (FF), both the top's own; L3 24.4 ps after L2 at SS (0 to 20); L2 to L3 grant +295.2 ps, grant to RAM +15.3 ps | `make check-flat-timing`, pf-23 and top-21 |
-| Flat utilization, SLVT share | 53%, at most 35% | 52.8%, 22.8% of 78,034 cells | `make check-area`, pf-23 and top-21 |
-| Die area | 43,900 to 45,600 um2 | within the goal | top-21 goals |
-| Placed cells | about 79,000 (first planned 50,000) | 78,034 over both levels (33,628 in the partition) | `make check-area`, pf-23 and top-21 |
-| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels) shift a random pattern through | `make check-scan`, pf-23 and top-21 |
-| Four-state reset | no control output unknown | 20 control outputs known from cycle 2, on the final netlists and on the RTL | `make check-reset`, pf-23 and top-21 |
-| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,526 doorbells, 0 unknowns | `make check-power-down`, pf-23 and top-21 |
-| Memory BIST | all 13 RAMs pass | passes over the ring | `make check-bist`, pf-23 and top-21 |
+| Bench runs | all pass | 12 of 12 on the RTL and on the final netlists of both levels | bench, gatesim (release) |
+| Mutants caught | bars of `signoff` | pass at both levels; 4 survivors in the partition and 4 at the top, six argued unobservable in the design review and two not yet explained | mutants (release) |
+| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup -32.3 ps (SS), hold -8.2 ps (FF), no ECO; 0 pins over the 320 ps slew limit | release |
+| Clock, srq_pf alone | 50 ps spread, 60 ps slew at TT | 197.1 to 238.1 ps behind its pin at SS, slew 41.8 ps at TT, port skew 22.6 ps | release |
+| Static IR drop, srq_pf | 0.8% at the peak workload | VDD_PF 0.498% (3.5 mV), VSS 0.486%, power 26.2 mW | release |
+| Routing and decks, srq_pf | no violation | 0 router violations, DRC clean on the 60 of 300 windows that the deck ran, LVS clean, equivalence proved | release |
+| Setup and hold, srq_top | 1.25 ns, every mode, SS to FF | setup +16.0 ps (SS), hold -5.5 ps (FF) on `scan_in[17]` | release |
+| Clock, srq_top | 60 ps slew at TT | 65.7 ps on 9 of 4,413 pins | release |
+| Static IR drop, srq_top | 1.6% at the peak workload | VSS 1.123% (7.9 mV), VDD 0.307%, VDD_PF 0.322% | release |
+| Routing and decks, srq_top | no violation | 0 router violations, DRC clean on the 98 of 486 windows that the deck ran, LVS clean, equivalence proved | release |
+| IR drop summed over both levels | 3% at 1.25 times the peak workload | VSS 1.404%, VDD_PF 1.025%, VDD 0.384% | `make check-ir-sum` |
+| RAM power | R8 | ring RAMs 1.5 mW, others 0.5 mW, as modeled | `make check-ram-power` |
+| Clock insertion and skew over both levels, routed | 350 ps and 80 ps | 374.2 ps and 60.1 ps at SS, 295.9 and 46.4 ps at TT, 254.4 and 38.5 ps at FF | `make check-flat-clock` |
+| The same at the clock-tree stage | 350 ps and 80 ps | 343.6 and 34.1 ps at SS | `make check-flat-clock CHECK_STAGE=6_1_cts` |
+| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | setup -32.3 ps (SS), hold -8.2 ps (FF), both the partition's; L3 30.4 ps after L2 at SS (0 to 20); L2 to L3 +269.5 ps, queue to RAM +110.0 ps | `make check-flat-timing` |
+| Flat utilization, SLVT share | 53%, at most 35% | 52.7%, 22.9% of 77,346 cells | `make check-area` |
+| Die area | 43,900 to 45,600 um2 | 45,070 um2 | release goals |
+| Placed cells | about 79,000 (first planned 50,000) | 77,346 over both levels | `make check-area` |
+| Scan shift | every chain | 28 chains (8 in the partition, 20 at the top over both levels) shift a random pattern through | `make check-scan` |
+| Four-state reset | no control output unknown | 20 control outputs known from cycle 2, on the final netlists and on the RTL | `make check-reset` |
+| Four-state power-down and wake | no unknown, no lost doorbell | 3 supply cycles, 8 `rst_n` pulses, 2,497 doorbells, 0 unknowns | `make check-power-down` |
+| Memory BIST | all 13 RAMs pass | passes over the ring, done after 2,700 cycles | `make check-bist` |
+| Hand-off views | read back | 28 views in 16 sessions | `make handoff-readback` |
 
 The planned size was first about 50,000 placed cells. The index file keeps
 about 80 bits of state with their own next-state and compare logic for each
@@ -116,9 +114,9 @@ also needs the Debian package `rumur`. Build outputs go to `build/`.
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make index-file-synth` | the index file alone against its grant budget |
 
-`make signoff` has not yet been run whole from a clean checkout; the runs
-named above were made stage by stage with the same targets, and the flow has
-changed since them (the clock rule's width, the top's ECO).
+`make signoff` ran whole from a clean checkout of 7f68cfb for the release,
+with one manual step where the partition's ECO was stopped
+(`runs/release_1_0.rst`).
 
 The project's own checks cover what `signoff` does not measure. Each prints
 one result line, fails when an input is missing or a line of its tool's
