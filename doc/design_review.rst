@@ -11,8 +11,9 @@ Bench runs are runs of the top-level testbench, named by their ``test``
 argument. All twelve pass at ``SRQ_COUNT`` 48 under ``signoff run
 signoff/srq_top.toml --only lock,design,bench``. The two Murphi models pass
 under ``make model``, and each of their eight broken variants gives its
-counterexample (*Carnallite-SRQ protocol models*). Checks marked planned
-need the clock trees, routing or the final netlist, and have not run.
+counterexample (*Carnallite-SRQ protocol models*). Checks on the clock
+trees, the routed layout or the final netlists name the release run
+(``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,8 @@ need the clock trees, routing or the final netlist, and have not run.
        70% of the cycle inside it. Latency is 6 edges, 7 with the fallback.
      - ``test=latency``, 6 cycles on RTL, and the latency run on the
        netlists
-     - RTL passes, netlists planned
+     - passes on the RTL and on the release netlists (gatesim of both
+       levels)
    * - R6
      - The one-cycle grant budget left out setup, derates, the clamp and
        skew, which leaves about 750 ps for about 22 logic levels.
@@ -90,7 +92,8 @@ need the clock trees, routing or the final netlist, and have not run.
      - Synthesis of ``index_file`` alone with 700 ps on the grant inputs,
        +165.6 ps without wire at ``SRQ_COUNT`` 64 (*Index file grant path
        alone*), then flat timing of L2 to L3 after the clock trees
-     - synthesis met, flat timing planned
+     - synthesis met; flat L2 to L3 +269.5 ps, but L3 is clocked 30.4 ps
+       after L2 (C7, release run)
    * - R7
      - 64 SRQs of 96 bits, checked in full each cycle, need about 24,000
        cells, which puts the always-on side near 29,600 against 21,000.
@@ -134,7 +137,7 @@ need the clock trees, routing or the final netlist, and have not run.
        registers load partition data only under a valid from a reset
        register.
      - Four-state power-down and wake simulation on the final netlist
-     - planned
+     - passes on the release netlists (``make check-power-down``)
    * - R11
      - A pulse of ``rst_n`` while VDD_PF is off put the power controller in
        its working state, which opened the clamps on unknown values, dropped
@@ -146,7 +149,8 @@ need the clock trees, routing or the final netlist, and have not run.
      - ``test=sleep`` pulses ``rst_n`` while asleep, then checks that the
        acknowledge returns and the wake copies the map, and the four-state
        simulation with ``rst_n`` pulsed while off
-     - RTL passes, four-state planned
+     - passes on the RTL and in the four-state simulation of the release
+       netlists
    * - R12
      - A ring map write during the wake copy is overwritten by the copy, and
        the lanes use the old SRQ until the next wake.
@@ -213,7 +217,8 @@ need the clock trees, routing or the final netlist, and have not run.
        with an estimated ``BUFx4`` tree. The AXI output slack stayed at
        +308.8 ps for mean insertions of 263, 419 and 575 ps, while a budget
        from the clock port lost about 1.05 ps per ps of insertion.
-     - case wrong for this design, clocks check planned
+     - case wrong for this design; port skew 22.6 ps in the partition and
+       12.1 ps at the top against 62.5 ps (release run)
    * - S6
      - With one WQE posted and landed and two lanes on the SRQ, the second
        lane gets MISS instead of EMPTY, since one EMPTY bit cannot tell
@@ -255,8 +260,8 @@ refer to ``runs/table.csv``.
        mean. Skew over both levels follows the two spreads. The insertion
        limit stays unmet and is listed in ``signoff/pending``.
      - flat clock script over both levels
-     - open: replaced by the designed trees of C1; routed, 379.5 ps and
-       60.5 ps at SS (runs pf-23 and top-21)
+     - open: replaced by the designed trees of C1; routed, 374.2 ps and
+       60.1 ps at SS (release run)
    * - L2
      - The global placer spread index-file logic into the channels beside
        the partition. Its nets to the south strip could only cross the
@@ -362,7 +367,9 @@ refer to ``runs/table.csv``.
        nets of about 50 um that cross a RAM because repair's buffers can
        stand only in the channels of the RAM row.
      - electrical check of ``signoff``
-     - open (run pf-23), listed in ``signoff/pending``
+     - fixed: the ECO routes on the flow's own guides, and no pin is over
+       the limit (release run, worst 192 ps); the 922 ps pins were
+       detours of the ECO's new global route (``runs/fifth_pass.rst``)
 
 Clock-tree revision
 -------------------
@@ -398,8 +405,8 @@ wires.
        gate until every group mean lies within 12 ps of the latest.
      - ``make check-flat-clock`` at the clock-tree stage
        (``CHECK_STAGE=6_1_cts``) and after routing, at SS, TT and FF
-     - met at the tree (342.3 ps, 30.9 ps at SS); routed 379.5 ps and
-       60.5 ps, insertion open (runs pf-23 and top-21, C6)
+     - met at the tree (343.6 ps, 34.1 ps at SS); routed 374.2 ps and
+       60.1 ps, insertion open (release run, C6)
    * - C2
      - The top's reset synchronizer reaches the partition's lane clock
        gates through the power controller's combinational reset, and
@@ -411,8 +418,8 @@ wires.
        partition follows its reset pin at once.
      - ``make check-flat-timing`` in func, pf_off and mbist at SS; the
        bench's ``resets`` run; ``make check-power-down``
-     - fixed: no failing reset path, power-down passes (runs pf-23 and
-       top-21); the test-mode fix is not yet through layout
+     - fixed: no failing reset path, power-down and the gate-level
+       ``resets`` run pass (release run)
    * - C3
      - Leaves filled to the 60 ps slew limit at placement (about 84 fF on
        an x12 buffer) reach about 65 ps once routing adds its 10%, and
@@ -422,8 +429,8 @@ wires.
        keeps their load under 29 fF, and the upper nets route on M6 and
        M7 at double width, so that routing adds little resistance.
      - ``signoff`` clocks check on the routed partition and top
-     - passes: 55.8 ps at TT in the partition (run pf-23), and at the top
-       (run top-21)
+     - partition passes with 41.8 ps at TT; the top fails on 9 of 4,413
+       pins at 65.7 ps, one leaf of the index file (release run)
    * - C4
      - Nothing tied the index file's L3 registers to the partition's L2
        registers. At 50 ps apart the one-cycle grant keeps 850 ps instead
@@ -433,8 +440,7 @@ wires.
        ``make check-flat-timing`` reports both arrivals and fails unless
        L3 comes 0 to 20 ps after L2 at SS. L3 has no taps of its own.
      - ``make check-flat-timing``
-     - open: 9.1 ps at the tree, 24.4 ps routed (runs pf-23 and top-21,
-       C7)
+     - open: 30.4 ps routed (release run, C7)
    * - C5
      - Area recovery after RTL freeze under the locked die window would
        drop utilization below 52% after about 6,500 fewer cells.
@@ -519,8 +525,9 @@ partition's routed run pf-23 and a trial top on the previous placement.
      - moderate
      - Balance at both corners.
      - flat hold at FF in ``make check-flat-timing``
-     - open: flat hold -4.1 ps at FF, on the top's own scan paths (runs
-       pf-23 and top-21)
+     - open: flat hold -8.2 ps at FF, on the partition's own scan-in paths
+       without its ECO; the top alone misses by 5.5 ps on ``scan_in[17]``
+       (release run)
    * - C12
      - RAM clock pins in banks 2 and 3 hang from matching buffers 35 to
        47 um away, with 52.7 ps of slew at SS, and the balance leaves the
