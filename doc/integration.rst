@@ -13,11 +13,10 @@ ring frame are specified in *Carnallite-SRQ interface*, and the design in
 *Carnallite-SRQ specification*. This manual gives what the chip's top
 level needs to place, connect, power, time and test the block.
 
-The block is not signed off (see Open misses). Figures marked
-*[release run: target]* are filled in from the release run of both levels,
-which ``make signoff`` builds, by the make target named in the marker.
-Other measured figures name the run that made them. Runs pf-22 and top-20
-are the routed partition and top of RTL commit ddcc299.
+The block is not signed off (see Open misses). Measured figures come from
+the release run of both levels, ``make signoff`` from a clean checkout of
+commit 7f68cfb, unless another run is named. Runs pf-22 and top-20 are the
+routed partition and top of RTL commit ddcc299.
 
 Hand-off views
 --------------
@@ -196,10 +195,12 @@ pin, so the partition's registers sit behind both.
 =====================================================  ===============  =====================================
 Figure                                                 Limit            As built
 =====================================================  ===============  =====================================
-Insertion, ``clk`` pin to registers, both levels, SS   350 ps           *[release run: make check-flat-clock]*
-Skew over both levels, SS                              80 ps            *[release run: make check-flat-clock]*
-Insertion and skew at TT and FF                                         *[release run: make check-flat-clock]*
-Insertion behind ``clk`` in the timing models          as built         *[release run: make handoff]*
+Insertion, ``clk`` pin to registers, both levels, SS   350 ps           374.2 ps (``make check-flat-clock``)
+Skew over both levels, SS                              80 ps            60.1 ps
+Insertion and skew at TT and FF                                         295.9 and 46.4 ps, 254.4 and 38.5 ps
+Insertion behind ``clk`` in the timing models          as built         top registers 320.7 to 363.0 ps at SS,
+                                                                        250.4 to 288.8 ps at TT, 212.6 to
+                                                                        249.1 ps at FF (``make handoff``)
 =====================================================  ===============  =====================================
 
 The integrator's tree must deliver ``clk`` to the pin as a clock net with
@@ -237,16 +238,15 @@ bumps to the partition's cells.
 =========  ======================================  ======
 Rail       Worst drop at 1.25 times the workload   Limit
 =========  ======================================  ======
-VDD        *[release run: make check-ir-sum]*      3%
-VDD_PF     *[release run: make check-ir-sum]*      3%
-VSS        *[release run: make check-ir-sum]*      3%
+VDD        0.384%                                  3%
+VDD_PF     1.025%                                  3%
+VSS        1.404%                                  3%
 =========  ======================================  ======
 
-On the sign-off runs of pf-22 and top-20 the check gave 0.299% on VDD,
-0.998% on VDD_PF (2.33 mV at the partition's pins plus 3.26 mV inside it)
-and 1.311% on VSS (7.34 mV in the top's row beside the partition's south
-edge), each scaled by 1.25. The figures rest on estimated RAM power (see
-Estimates).
+The VDD_PF figure is 2.26 mV at the partition's pins plus 3.48 mV inside
+it, and the VSS figure is the top's own 7.86 mV next to the partition's
+south edge, each scaled by 1.25. The figures rest on estimated RAM power
+(see Estimates).
 
 Power intent and the switch
 ---------------------------
@@ -296,8 +296,10 @@ register on ``clk``.
 The partition registers its reset on its own clock before the reset
 reaches any logic or clock gate enable, so the partition enters and leaves
 reset one cycle after the power controller's reset does. The added cycle
-lies inside the 16 reset cycles of the wake and moves no port. The wake
-time of the release netlist is *[release run: make check-power-down]*.
+lies inside the 16 reset cycles of the wake and moves no port. In the
+four-state reset check of the release netlists the clamps open 418 cycles
+after ``rst_n`` is applied, in the wake that follows the reset (``make
+check-reset``).
 
 Resets
 ------
@@ -368,8 +370,8 @@ started and read over the ring.
 
 A sleep request that rises during BIST is served when BIST ends. Memory
 BIST passes on the final netlists of pf-22 and top-20 (``make
-check-bist``), and on the release netlists *[release run: make
-check-bist]*.
+check-bist``), and on the release netlists, where BIST is done after
+2,700 cycles.
 
 Scan and test
 -------------
@@ -391,9 +393,8 @@ always-on logic with the clamps held closed.
 ======================  ==========================================
 Chain                   Length and inversion
 ======================  ==========================================
-0 to 7 (partition)      *[release run: make check-scan]*
-8 to 18 (top, clk)      *[release run: make check-scan]*
-19 (top, ring_clk)      *[release run: make check-scan]*
+0 to 7 (partition)      541 flops each
+8 to 19 (top)           150 to 541 flops, 8,737 in all 20 chains
 ======================  ==========================================
 
 Estimates
@@ -441,8 +442,8 @@ count above.
 Open misses
 -----------
 
-The release run of both levels has not yet been made. These misses stand
-on runs pf-22 and top-20 or on the build machine's tools.
+These misses stand on the release run and are listed in the project's
+pending sign-off rows.
 
 .. list-table::
    :header-rows: 1
@@ -451,33 +452,23 @@ on runs pf-22 and top-20 or on the build machine's tools.
    * - Miss
      - Figure
      - State
-   * - Clock insertion and skew over both levels
-     - 503.4 ps and 131.4 ps at SS against 350 ps and 80 ps
-       (``make check-flat-clock``, pf-22 and top-20)
-     - clock trees redesigned for the release run
-   * - Setup over both levels
-     - -41.4 ps at SS, from the top's reset synchronizer into the
-       partition's clock gates (``make check-flat-timing``)
-     - reset now registered on the partition's clock, to be confirmed by
-       the release run
-   * - LVS of the top
-     - one short: ``axi_arlen[7:5]`` of the partition share one tie cell
-     - one tie cell per constant bit in synthesis, to be confirmed by the
-       release run
-   * - Parasitics of the same net
-     - the read-back finds that tie cell's driver only partly annotated
-       over both levels (``u_pf/u_refill/_9492_/L`` to three clamp inputs),
-       so ``make handoff-readback`` fails on the views of pf-22 and top-20
-     - same cause and fix as the LVS short
-   * - Slew in the partition
-     - 50 pins over the 320 ps limit at SS, worst 560.6 ps (pf-22)
-     - long buffered wires split by repair for the release run
-   * - Clock slew in the partition
-     - 78.5 ps at TT on 8 of 4,327 clock pins against 60 ps (pf-22)
+   * - Partition setup and hold
+     - -32.3 ps at SS on 84 endpoints, -8.2 ps at FF on 36 scan-in paths
+     - the partition carries no ECO, since its hold repair crowded the AXI
+       corner and routing did not converge
+   * - Top hold
+     - -5.5 ps at FF on ``scan_in[17]`` to its first register
+     - one hold buffer, not yet made
+   * - Top clock slew
+     - 65.7 ps at TT on 9 of 4,413 clock pins against 60 ps
+     - one leaf of the index file, open
+   * - Clock insertion over both levels
+     - 374.2 ps at SS against 350 ps (skew 60.1 ps meets 80 ps)
      - open
-   * - Placed cells
-     - 78,729 over both levels against about 50,000
-     - accepted in the plan, the index file is about twice its estimate
+   * - L3 clock offset
+     - the index file's L3 registers 30.4 ps after the partition's L2
+       registers at SS, against 0 to 20 ps
+     - open, the L2 to L3 path has +269.5 ps
    * - UPF read
      - no tool on the build machine reads UPF 2.1 supply sets and power
        states
