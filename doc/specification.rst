@@ -801,6 +801,10 @@ separate VDD_PF and VSS grid from the M1 and M2 rails through straps on M3
 to M7, with M5 straps over the RAMs to reach their M4 supply pins. Its grid
 pins are on M7, and the top joins them from M8.
 
+The top's straps stop 1 um short of the partition, so a top row that
+reaches into that halo has one rail without vias. Such rows, one below and
+one above the partition, take no cells.
+
 The RAM load is counted at 1.5 mW for each ``fakeram_256x128`` and 0.5 mW for
 each other RAM, 14.0 mW in the partition and 0.5 mW in the top. The kit's
 RAM Liberty already carries about 2.3 mW each at 800 MHz, so make builds a
@@ -841,10 +845,10 @@ buffers.
 The first plan counted about 50,000 placed cells over both levels. The
 index file at ``SRQ_COUNT`` 48 came to about twice its estimate, and taps,
 clock, hold and repair buffers add about 8,500 cells, so the planned size
-is about 79,000 placed cells (78,729 in runs pf-22 and top-20). From RTL
+is about 79,000 placed cells (77,346 in the release run). From RTL
 freeze on, the die is held by the sign-off goal on ``die_area_um2`` of
 43,900 to 45,600 um2, which is 53% flat utilization within one point
-(45,070 um2, 260 x 173 um, in run top-20).
+(45,070 um2, 260 x 173 um, in the release run).
 
 Partition and RAM row
 ^^^^^^^^^^^^^^^^^^^^^
