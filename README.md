@@ -47,8 +47,9 @@ area pass at both levels. The open cases are in the design review
 
 `signoff` judged the release run's databases a second time from commit
 33e2e55 with the release's pending rows and the locked limits in place,
-because the run's own judgement had neither; only the bench, pending rows
-and documents differ from 7f68cfb.
+because the run's own judgement had neither. Only the bench, the pending
+rows, the partition's allowance for an unread `test_mode` and documents
+differ from 7f68cfb.
 
 Release 1.0: commit 7f68cfb, built by the release run.
 
