@@ -76,7 +76,8 @@ unread ``test_mode`` that the partition now reads, and on the misses.
 Project checks
 --------------
 
-On the final netlists and parasitics of the release run::
+On the final netlists and parasitics of the release run (the two fault
+targets from the release clone afterwards)::
 
     check-floorplan     PASS
     check-scan          PASS  8 partition chains of 541 flops, 20 top chains of 150 to 541
@@ -94,6 +95,8 @@ On the final netlists and parasitics of the release run::
     check-ir-sum        PASS  at 1.25 times the workload: VSS 1.404%, VDD_PF 1.025%,
                               VDD 0.384% (3%)
     handoff-readback    PASS  28 views in 16 sessions
+    check-power-down-fault  PASS  fails with the clamp on ix_req_valid[0] tied open
+    check-bist-fault    PASS  fails with a stuck bit in each RAM type
 
 Before and after closure
 ------------------------
