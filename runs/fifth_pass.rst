@@ -152,3 +152,22 @@ different leaves, worst -9.3 ps at FF. A later run needs them repaired
 with fewer cells in that corner, for example by a smaller hold margin in
 the ECO, by delay cells in place of buffer chains, or by more hold margin
 before routing where the corner still has room.
+
+A trial after the release, on a copy of the release's routed partition
+with the ECO's hold margin at 3 ps in place of 10 ps, inserted 121 hold
+buffers (111 endpoints) in place of 524, and detailed routing on the kept
+guides still converged slowly:
+
+::
+
+    Completing 100% with 4871 violations.      (iteration 1)
+    Completing 100% with 2443 violations.      (iteration 5)
+    Completing 100% with 2225 violations.      (iteration 7)
+
+It was stopped there. The route stage of the same partition needed 17
+iterations to end clean and stood at 644 after five, against 221 in
+pf-23, so with 10% reserve on M4 to M7 the guides leave the detailed router
+little room, and any ECO adds to it. The hold buffers are therefore not the
+whole cause. The north-east corner needs room of its own (the AXI pins
+spread further along the east edge, or fewer cells placed beside them)
+before the reserve can return to 15%.
