@@ -125,10 +125,14 @@ proc balance_block_clock {block gate} {
       set net [[$gate findITerm CLK] getNet]
       set loads [list [$gate findITerm CLK]]
     }
-    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    set first [lindex $loads 0]
+    lassign [[$first getInst] getLocation] x y
     set loads [lmap iterm $loads { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $buffer_master \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_balance_$step
+
+    # the balance buffer's net is part of the trunk and carries its rule
+    [[[clock_driver $first] findITerm Y] getNet] setSigType CLOCK
     estimate_parasitics -placement
   }
   error "clock balance did not converge"

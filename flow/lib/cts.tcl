@@ -30,7 +30,7 @@ if {$balance_block ne ""} {
 }
 
 # a designed tree for each clock
-foreach {port depth} $designed_clocks {
+foreach port $designed_clocks {
   set root [[$block findBTerm $port] getNet]
   set ram_pins {}
   dict for {inst net} $ram_clocks {
@@ -38,7 +38,6 @@ foreach {port depth} $designed_clocks {
       lappend ram_pins [$inst findITerm clk]
     }
   }
-  set htree_depth $depth
   build_designed_tree $root $ram_pins
 }
 if {$balance_block ne ""} {
@@ -49,6 +48,8 @@ dict for {inst net} $ram_clocks {
     error "clock: [$inst getName] is on no designed tree"
   }
 }
+set designed_ports $designed_clocks
+check_tree_sinks $designed_ports
 report_leaf_loads
 
 set_placement_padding -global -left 0 -right 0
@@ -61,7 +62,7 @@ read_constraints
 source flow/lib/repair_constraints.tcl
 source flow/$level/clock.tcl
 estimate_parasitics -placement
-foreach {port depth} $designed_clocks {
+foreach port $designed_clocks {
   balance_stages [[$block findBTerm $port] getNet] $balance_tolerance_ps 4
 }
 detailed_placement
@@ -113,19 +114,20 @@ check_supplies
 report_stage cts
 report_corners cts
 report_clock_tree cts
+report_tree_figures cts
+check_tree_sinks $designed_ports
 write_picture cts
 
 # The tree's clock nets, from the root to the taps, route on M6 and M7 at three times the width and
 # twice the spacing. Twice the width broke M6.W.3 and M7.W.3, which forbid even multiples (run pf-23).
 create_ndr -name clock_wide -width {M6:M7 0.096} -spacing {M6:M7 0.064}
-set ruled 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    assign_ndr -ndr clock_wide -net [$net getName]
-    incr ruled
-  }
+set rule_list [open $out/clock_rule_nets.txt w]
+foreach net [tree_rule_nets] {
+  assign_ndr -ndr clock_wide -net [$net getName]
+  puts $rule_list [$net getName]
 }
-puts "clock: $ruled nets on the wide rule"
+close $rule_list
+puts "clock: [llength [tree_rule_nets]] nets on the wide rule"
 write_db $out/6_1_cts.odb
 
 # netlist and estimated parasitics, so that the tree is judged flat over both levels at this stage;

@@ -1,17 +1,26 @@
-# tree settings, which a level's clock.tcl may change: leaves of up to 48 registers, gates and
-# matching buffers of one or two leaves each, taps of up to eight gates
-set leaf_sinks 48
-set leaf_span 50
-set leaf_buffer BUFx12f_ASAP7_75t_SL
-set gate_leaves 2
+# tree settings, which a level's clock.tcl may change: leaves of about equal load within a
+# half-perimeter of 25 um, gates and matching buffers of up to four leaves each, taps of up to twelve
+# loads and at most four taps a branch
+set leaf_load_fF 40.0
+set leaf_span 25
+# a leaf under this load joins its nearest neighbour of the same gate within the wider span
+set leaf_merge_fF 10.0
+set leaf_merge_span 40
+# leaf buffers sized by their estimated load in fF, so that small and large leaves switch alike
+set leaf_masters {12 BUFx8_ASAP7_75t_SL 26 BUFx12f_ASAP7_75t_SL 1e9 BUFx16f_ASAP7_75t_SL}
+set wire_fF_per_um 0.173
+set gate_leaves 4
 set gate_span 30
 set gate_masters {1 ICGx3_ASAP7_75t_SL 2 ICGx4_ASAP7_75t_SL 99 ICGx5_ASAP7_75t_SL}
-set match_leaves 2
+set match_leaves 4
 set match_span 30
 set match_masters {1 BUFx4f_ASAP7_75t_SL 2 BUFx6f_ASAP7_75t_SL 99 BUFx8_ASAP7_75t_SL}
-set ram_leaf_buffer BUFx12f_ASAP7_75t_SL
+# a ram's clock pin takes 25 fF, so a column's leaf is sized by its rams
+set ram_leaf_masters {1 BUFx16f_ASAP7_75t_SL 99 BUFx24_ASAP7_75t_SL}
+# rams whose clock pins face one channel, within 12 um of each other, form a column
+set ram_column_span 12
 set tap_buffer BUFx24_ASAP7_75t_SL
-set tap_loads 8
+set tap_loads 12
 set branch_buffer BUFx24_ASAP7_75t_SL
 set root_buffer BUFx24_ASAP7_75t_SL
 set balance_tolerance_ps 12
@@ -86,6 +95,113 @@ proc cut_groups {items count span} {
     [cut_groups [lrange $sorted $half end] $count $span]]
 }
 
+# groups of ram pins, each pin within span um of another of its group
+proc ram_columns {items span} {
+  set columns {}
+  foreach item $items {
+    set joined {}
+    set rest {}
+    foreach column $columns {
+      set near 0
+      foreach other $column {
+        if {abs([lindex $other 1] - [lindex $item 1]) + abs([lindex $other 2] - [lindex $item 2]) <= $span} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend joined {*}$column
+      } else {
+        lappend rest $column
+      }
+    }
+    set columns [concat $rest [list [concat $joined [list $item]]]]
+  }
+  return $columns
+}
+
+# a pin's capacitance in fF from its liberty port, by master
+proc pin_load {iterm} {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists ::pin_loads($key)]} {
+    set ::pin_loads($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return $::pin_loads($key)
+}
+
+# A leaf's load in fF: its pins and a wire estimate, which is about the rectilinear Steiner length
+# of pins spread evenly over their box.
+proc items_load {items} {
+  set load 0.0
+  foreach item $items {
+    set load [expr {$load + [pin_load [lindex $item 0]]}]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wire [expr {sqrt([llength $items] * max($width, 1.0) * max($height, 1.0)) + ($width + $height) / 2.0}]
+  return [expr {$load + $wire * $::wire_fF_per_um}]
+}
+
+# Leaves of about equal load: a group over the load or the span is cut across its longer side in
+# the ratio of the leaves that its load needs, so that the parts come out near the same load.
+proc leaf_groups {items} {
+  set count [llength $items]
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load [items_load $items]
+  if {$load <= $::leaf_load_fF && $width + $height <= $::leaf_span} {
+    return [list $items]
+  }
+  set parts [expr {max(2, int(ceil($load / $::leaf_load_fF)))}]
+  set cut [expr {max(1, min($count - 1, int(round(double($count) * ($parts / 2) / $parts))))}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]]] [leaf_groups [lrange $sorted $cut end]]]
+}
+
+# Leaves of a gate's scattered registers come out small: each leaf under leaf_merge_fF joins the
+# neighbour whose merged leaf stays within the load and leaf_merge_span, smallest merged span first.
+proc merged_leaf_groups {items} {
+  set groups [leaf_groups $items]
+  # groups that are large enough, or small with no neighbour in reach
+  set settled [lmap group $groups { expr {[items_load $group] >= $::leaf_merge_fF} }]
+  while {[set small [lsearch -exact $settled 0]] >= 0} {
+    set group [lindex $groups $small]
+    lassign [centre $group] x y
+    set best -1
+    set best_span 0.0
+    for {set other 0} {$other < [llength $groups]} {incr other} {
+      if {$other == $small} continue
+      lassign [centre [lindex $groups $other]] ox oy
+      if {abs($ox - $x) + abs($oy - $y) > $::leaf_merge_span} continue
+      set joined [concat $group [lindex $groups $other]]
+      set xs [lmap item $joined { lindex $item 1 }]
+      set ys [lmap item $joined { lindex $item 2 }]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span > $::leaf_merge_span || ($best >= 0 && $span >= $best_span)} continue
+      if {[items_load $joined] > $::leaf_load_fF} continue
+      set best $other
+      set best_span $span
+    }
+    if {$best < 0} {
+      lset settled $small 1
+      continue
+    }
+    set joined [concat $group [lindex $groups $best]]
+    set load [items_load $joined]
+    set high [expr {max($small, $best)}]
+    set low [expr {min($small, $best)}]
+    set groups [lreplace [lreplace $groups $high $high] $low $low $joined]
+    set settled [lreplace [lreplace $settled $high $high] $low $low [expr {$load >= $::leaf_merge_fF}]]
+  }
+  return $groups
+}
+
 # the driver of a load's net, which is the buffer just inserted above it
 proc driver_inst {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -100,9 +216,14 @@ proc driver_inst {iterm} {
 proc buffer_groups {groups master prefix} {
   set made {}
   foreach group $groups {
+    if {$master eq "by_load"} {
+      set cell [sized_master $::leaf_masters [items_load $group]]
+    } else {
+      set cell $master
+    }
     lassign [centre $group] x y
     set pins [lmap item $group { sta_pin_of [lindex $item 0] }]
-    insert_buffer -load_pins $pins -buffer_cell $master -location [list $x $y] -buffer_name $prefix
+    insert_buffer -load_pins $pins -buffer_cell $cell -location [list $x $y] -buffer_name $prefix
     set inst [driver_inst [lindex $group 0 0]]
     lappend made [list [$inst findITerm A] $x $y]
   }
@@ -145,7 +266,7 @@ proc build_designed_tree {root ram_pins} {
     if {$clock_net eq "NULL" || [tree_root $clock_net] ne $root} continue
     set items [register_items $net]
     if {[llength $items] == 0} continue
-    set made [buffer_groups [cut_groups $items $::leaf_sinks $::leaf_span] $::leaf_buffer clock_leaf]
+    set made [buffer_groups [merged_leaf_groups $items] by_load clock_leaf]
     incr leaves [llength $made]
 
     # a gate whose leaves spread is cloned, one copy a region, each at its leaves' centre
@@ -176,7 +297,7 @@ proc build_designed_tree {root ram_pins} {
   }
 
   # leaves of the registers that have no gate, under matching buffers by region
-  set made [buffer_groups [cut_groups [register_items $root] $::leaf_sinks $::leaf_span] $::leaf_buffer clock_leaf]
+  set made [buffer_groups [merged_leaf_groups [register_items $root]] by_load clock_leaf]
   incr leaves [llength $made]
   set matchers 0
   foreach group [cut_groups $made $::match_leaves $::match_span] {
@@ -184,107 +305,191 @@ proc build_designed_tree {root ram_pins} {
     incr matchers
   }
 
-  # each ram behind a leaf of its own on the nearest matching buffer's net
+  # Each column of rams hangs from a leaf of its own, which the H-tree takes as it takes a gate. The
+  # leaf sits a stage above the registers' leaves and is balanced to the registers that feed its rams.
+  set columns 0
+  set ram_items {}
   foreach iterm $ram_pins {
-    lassign [item_of $iterm] - x y
-    set best ""
-    set best_distance 0
-    foreach load [$root getITerms] {
-      set inst [$load getInst]
-      if {![string match clock_match* [$inst getName]]} continue
-      lassign [item_of $load] - mx my
-      set distance [expr {abs($mx - $x) + abs($my - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "clock: no matching buffer on [$root getName] for [[$iterm getInst] getName]"
-    }
-    $iterm connect [[$best findITerm Y] getNet]
-    buffer_groups [list [list [item_of $iterm]]] $::ram_leaf_buffer clock_ram
+    $iterm connect $root
+    lappend ram_items [item_of $iterm]
+  }
+  foreach column [ram_columns $ram_items $::ram_column_span] {
+    buffer_groups [list $column] [sized_master $::ram_leaf_masters [llength $column]] clock_ram
+    incr columns
   }
 
-  # an H-tree over the gates and matching buffers
-  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  # an H-tree over the gates, matching buffers and columns
   set items [load_items $root]
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
-    [tcl::mathfunc::max {*}$ys]]
-  set top [htree_region $items $box 0]
+  set ::tree_upper {}
+  set ::htree_levels_seen 0
+  set top [htree_region $items]
+
+  # The root's arms reach across the level from the pin, so the root drives two halves' branches
+  # rather than four quarters' (run clk-t6 read 99 ps of slew at the far quarters).
+  if {[llength $top] > 2} {
+    set top [lmap half [median_halves $top] { branch_over $half }]
+  }
 
   # a root buffer at the pin, where the pin's driver could not drive the first arm itself
   if {$::root_buffer ne ""} {
+    set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
     set pin_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
     set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
     set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
     insert_buffer -load_pins [lmap item $top { sta_pin_of [lindex $item 0] }] -buffer_cell $::root_buffer \
       -location [list $px [expr {$py + 2.0}]] -buffer_name clock_root
+    lappend ::tree_upper [driver_inst [lindex $top 0 0]]
   }
-  mark_tree_nets $root 1
-  puts "clock: [$root getName] designed tree, $gates gates, $matchers matching buffers, $leaves leaves, H-tree of depth\
- $::htree_depth, [llength $ram_pins] rams"
+  mark_tree_nets $root
+  puts "clock: [$root getName] designed tree, $gates gates, $matchers matching buffers, $leaves leaves, $::htree_levels_seen\
+ branches, [llength $top] under the root, [llength $ram_pins] rams in $columns columns"
 }
 
-# leaf loads in fF at the current corner, to judge the leaf size
-proc report_leaf_loads {} {
+# loads in fF at the current corner of the leaves whose names match a pattern
+proc leaf_loads {pattern} {
   set loads {}
   set scene [sta::cmd_scene]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clock_leaf* [$inst getName]]} continue
+    if {![string match $pattern [$inst getName]]} continue
     set net [sta::find_net [[[$inst findITerm Y] getNet] getName]]
     lappend loads [expr {[$net capacitance $scene max] * 1e15}]
   }
-  set loads [lsort -real $loads]
-  puts [format "clock: %d leaves, load min %.1f median %.1f max %.1f fF" [llength $loads] [lindex $loads 0] \
+  return [lsort -real $loads]
+}
+
+proc load_summary {loads} {
+  return [format "%d leaves, min %.1f, median %.1f, max %.1f fF" [llength $loads] [lindex $loads 0] \
     [lindex $loads [expr {[llength $loads] / 2}]] [lindex $loads end]]
 }
 
-# The buffers over a region of the H-tree, as items: taps of at most tap_loads loads each at the
-# deepest level, else one branch at the region's centre over its halves' buffers. Regions are halved
-# across their longer side, so that the arms of a level are equal.
-proc htree_region {items box depth} {
-  lassign $box x0 y0 x1 y1
-  if {$depth == $::htree_depth} {
-    return [buffer_groups [cut_groups $items $::tap_loads 1e9] $::tap_buffer clock_tap]
-  }
-  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
-  set cut [expr {$axis == 1 ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
-  set low {}
-  set high {}
-  foreach item $items {
-    if {[lindex $item $axis] < $cut} {
-      lappend low $item
-    } else {
-      lappend high $item
+proc report_leaf_loads {} {
+  puts "clock: register leaf loads, [load_summary [leaf_loads *clock_leaf*]]"
+}
+
+# the slower of a pin's rising and falling slews over the loaded corners, in ps
+proc pin_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
     }
   }
-  set halves [expr {$axis == 1 ? [list [list $x0 $y0 $cut $y1] [list $cut $y0 $x1 $y1]] : \
-    [list [list $x0 $y0 $x1 $cut] [list $x0 $cut $x1 $y1]]}]
-  set children {}
-  foreach part [list $low $high] half $halves {
-    if {[llength $part]} {
-      lappend children {*}[htree_region $part $half [expr {$depth + 1}]]
+  return $worst
+}
+
+# Leaf loads, the worst slew at a register or ram clock pin (leaf) and at a load of the nets from
+# the root to the taps (branch), into the stage's clock report.
+proc report_tree_figures {stage} {
+  set leaf [list 0.0 ""]
+  set branch [list 0.0 ""]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [expr {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"}]
+    set driver [driver_or_self $net]
+    set leaf_net [expr {$driver ne "" && [regexp {clock_(leaf|ram)} [$driver getName]]}]
+    if {!$rule && !$leaf_net} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [pin_slew [sta_pin_of $iterm]]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$leaf_net && $slew > [lindex $leaf 0]} {
+        set leaf [list $slew $name]
+      }
+      if {$rule && $slew > [lindex $branch 0]} {
+        set branch [list $slew $name]
+      }
     }
   }
+  set lines [list \
+    "register leaf loads: [load_summary [leaf_loads *clock_leaf*]]" \
+    "ram leaf loads: [load_summary [leaf_loads *clock_ram*]]" \
+    [format "worst leaf slew: %.1f ps at %s" {*}$leaf] \
+    [format "worst branch slew: %.1f ps at %s" {*}$branch]]
+  set report [open $::out/reports/$stage.clock.txt a]
+  foreach line $lines {
+    puts $report $line
+    puts "clock: $line"
+  }
+  close $report
+}
+
+# a net's driving instance, or a dummy name where a port drives it
+proc driver_or_self {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return [lindex [$net getBTerms] 0]
+}
+
+# halves of a set of items, cut at the median across their longer side
+proc median_halves {items} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# The buffers that drive a region of the tree, at most four, as items. A region of up to four taps'
+# loads gets its taps, of at most tap_loads loads each. A larger region is cut into quarters of equal
+# count, at the median across the longer side and each half again, and each quarter's buffers get a
+# branch midway between them, so that every tap sits at the same depth and no branch drives more
+# than four buffers.
+proc htree_region {items} {
+  if {[llength $items] <= 4 * $::tap_loads} {
+    set taps [buffer_groups [cut_groups $items $::tap_loads 1e9] $::tap_buffer clock_tap]
+    foreach tap $taps {
+      lappend ::tree_upper [[lindex $tap 0] getInst]
+    }
+    return $taps
+  }
+  set quarters {}
+  foreach half [median_halves $items] {
+    lappend quarters {*}[median_halves $half]
+  }
+  set made {}
+  foreach quarter $quarters {
+    if {[llength $quarter]} {
+      lappend made [branch_over [htree_region $quarter]]
+    }
+  }
+  return $made
+}
+
+# a branch buffer midway between the given buffers, as an item
+proc branch_over {children} {
   set pins [lmap item $children { sta_pin_of [lindex $item 0] }]
-  set x [expr {($x0 + $x1) / 2.0}]
-  set y [expr {($y0 + $y1) / 2.0}]
+  set xs [lmap item $children { lindex $item 1 }]
+  set ys [lmap item $children { lindex $item 2 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
   insert_buffer -load_pins $pins -buffer_cell $::branch_buffer -location [list $x $y] -buffer_name clock_branch
   set inst [driver_inst [lindex $children 0 0]]
-  return [list [list [$inst findITerm A] $x $y]]
+  lappend ::tree_upper $inst
+  incr ::htree_levels_seen
+  return [list [$inst findITerm A] $x $y]
 }
 
 # the registers' clock pins one leaf below a gate or matching buffer
 proc stage_registers {inst} {
   set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
   set pins {}
+  if {[string match *clock_ram* [$inst getName]]} {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [sta_pin_of $iterm]
+      }
+    }
+    return $pins
+  }
   foreach leaf_input [[[$inst findITerm $output] getNet] getITerms] {
     if {![$leaf_input isInputSignal]} continue
     set leaf [$leaf_input getInst]
-    if {![string match *clock_leaf* [$leaf getName]]} continue
+    if {![regexp {clock_(leaf|ram)} [$leaf getName]]} continue
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
         lappend pins [sta_pin_of $iterm]
@@ -302,20 +507,47 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# the clock pins of the registers whose outputs reach a stage's rams
+proc feeding_registers {pins} {
+  set inputs {}
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        lappend inputs [sta_pin_of $iterm]
+      }
+    }
+  }
+  set clocks {}
+  foreach inst [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![[$db_inst getMaster] isSequential] || [[$db_inst getMaster] getName] in $::rams} continue
+    set clock [$db_inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      lappend clocks [sta_pin_of $clock]
+    }
+  }
+  return $clocks
+}
+
 # Gates and matching buffers whose registers are early get a buffer ahead of them, a level at a
-# time, until every group's mean lies within the tolerance of the latest group's at the start.
+# time, until every group's mean lies within the tolerance of the latest group's at the start. A
+# column of rams is aimed at the mean of the registers that feed its rams instead.
 proc balance_stages {root tolerance rounds} {
   global tree_roots
   array unset tree_roots
   set stages {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_gate $inst] || [string match *clock_match* [$inst getName]]} {
+    if {[is_gate $inst] || [regexp {clock_(match|ram)} [$inst getName]]} {
       set input [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
       if {[$input getNet] eq "NULL" || [tree_root [$input getNet]] ne $root} continue
       set pins [stage_registers $inst]
-      if {[llength $pins]} {
-        lappend stages [list $inst $pins]
+      if {[llength $pins] == 0} continue
+      set feeders {}
+      if {[string match *clock_ram* [$inst getName]]} {
+        set feeders [feeding_registers $pins]
       }
+      lappend stages [list $inst $pins $feeders]
     }
   }
   for {set round 0} {$round < $rounds} {incr round} {
@@ -324,12 +556,23 @@ proc balance_stages {root tolerance rounds} {
       lappend means [mean_arrival [lindex $stage 1]]
     }
     if {$round == 0} {
-      set target [tcl::mathfunc::max {*}$means]
+      set common [tcl::mathfunc::max {*}[lmap stage $stages mean $means { expr {[llength [lindex $stage 2]] ? 0.0 : $mean} }]]
+      set order [lsort -real -decreasing -indices $means]
+      foreach index [lrange $order 0 4] {
+        set inst [lindex $stages $index 0]
+        puts [format "clock: late group %s, %d registers, %.1f ps" [$inst getName] [llength [lindex $stages $index 1]] \
+          [lindex $means $index]]
+      }
     }
     set added 0
     foreach stage $stages mean $means {
+      lassign $stage inst pins feeders
+      set target [expr {[llength $feeders] ? [mean_arrival $feeders] : $common}]
+      if {[llength $feeders]} {
+        puts [format "clock: column %s, rams at %.1f ps, %d feeding registers at %.1f ps" [$inst getName] $mean \
+          [llength $feeders] $target]
+      }
       if {$target - $mean <= $tolerance} continue
-      set inst [lindex $stage 0]
       set input [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
       lassign [item_of $input] - x y
       insert_buffer -load_pins [list [sta_pin_of $input]] -buffer_cell $::balance_buffer \
@@ -338,7 +581,7 @@ proc balance_stages {root tolerance rounds} {
       incr added
     }
     puts [format "clock: [$root getName] balance round %d, group means %.1f to %.1f ps, target %.1f ps, %d buffers added" $round \
-      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $added]
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $common $added]
     if {$added == 0} {
       return
     }
@@ -346,19 +589,79 @@ proc balance_stages {root tolerance rounds} {
   }
 }
 
-# The nets from the root to the taps are marked as clock nets, which carry the wide rule on M6 and
-# M7 and are estimated as such. The nets below stay signal nets, routed and estimated as ordinary
-# wires, whatever type synthesis or an inserted buffer gave them.
-proc mark_tree_nets {net upper} {
+# The nets from the root to the taps, the trunk's among them, are marked as clock nets, which carry
+# the wide rule on M6 and M7 and are estimated as such. They are the nets driven by the port and by
+# the buffers that the tree's builders recorded in tree_upper. The nets below stay signal nets,
+# whatever type synthesis or an inserted buffer gave them.
+proc mark_tree_nets {net} {
+  set upper [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] in [lmap inst $::tree_upper { $inst getName }]} {
+      set upper 1
+    }
+  }
   $net setSigType [expr {$upper ? "CLOCK" : "SIGNAL"}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      mark_tree_nets [[$inst findITerm GCLK] getNet] 0
+      mark_tree_nets [[$inst findITerm GCLK] getNet]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      mark_tree_nets [[$inst findITerm Y] getNet] [expr {$upper && [regexp {clock_(root|branch|tap)} [$inst getName]]}]
+      mark_tree_nets [[$inst findITerm Y] getNet]
     }
   }
+}
+
+# the nets of the designed trees that carry the wide rule
+proc tree_rule_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Every register and ram clock pin on a clock port's net tree hangs from a leaf of the designed tree,
+# and a pin that does not stops the stage.
+proc check_tree_sinks {ports} {
+  set left {}
+  set sinks 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && [$master getName] ni $::rams} continue
+    if {[is_gate $inst] || [$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
+      set root [tree_root [$iterm getNet]]
+      set port ""
+      foreach bterm [$root getBTerms] {
+        set port [$bterm getName]
+      }
+      if {$port eq "" && [llength [$root getITerms]] > 0} {
+        # behind a gate: the gate's own clock net leads to the port
+        foreach other [$root getITerms] {
+          if {[$other isOutputSignal] && [is_gate [$other getInst]]} {
+            set root [tree_root [[[$other getInst] findITerm CLK] getNet]]
+            foreach bterm [$root getBTerms] {
+              set port [$bterm getName]
+            }
+          }
+        }
+      }
+      if {$port ni $ports} continue
+      incr sinks
+      set driver [driver_inst $iterm]
+      if {![regexp {clock_(leaf|ram)} [$driver getName]]} {
+        lappend left "[$inst getName]/[[$iterm getMTerm] getName] ([$driver getName])"
+      }
+    }
+  }
+  if {[llength $left]} {
+    error "clock: [llength $left] clock pins not on a leaf of the designed tree: [lrange $left 0 9]"
+  }
+  puts "clock: $sinks register and ram clock pins, each on a leaf of the designed tree"
 }

@@ -88,7 +88,9 @@ if {$eco_new_global_route} {
   # A new global route of the whole level can end a track short where the flow's own did not: run
   # pf-22's left 4 gcells one track over beside the AXI read pins. Detailed routing resolves that, and
   # its violations are counted below, so the route goes on with the overflow reported.
-  global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt -allow_congestion
+  global_route_by_marking -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt \
+    -allow_congestion
+  check_clock_rule $::grt_log
 } else {
   annotate_routed 6_3_route
   report_stage eco_in

@@ -15,7 +15,9 @@ source flow/lib/routing.tcl
 # congestion is judged here: a run that overflows stops with its map
 set congestion [expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
-global_route -congestion_iterations $iterations -congestion_report_file $out/reports/grt_congestion.rpt -verbose {*}$congestion
+global_route_by_marking -congestion_iterations $iterations -congestion_report_file $out/reports/grt_congestion.rpt \
+  -verbose {*}$congestion
+check_clock_rule $grt_log
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
 report_corners grt_unrepaired
@@ -27,7 +29,9 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repaired.rpt {*}$congestion
+tee -variable grt_log [list global_route -end_incremental \
+  -congestion_report_file $out/reports/grt_congestion_repaired.rpt {*}$congestion]
+check_clock_rule $grt_log
 check_placement -verbose
 global_connect
 check_supplies

@@ -1,5 +1,5 @@
 # Signals route on M2 to M7 (M1 holds the cells' pins and rails), M8 and M9 are left to supplies.
-# The clock trees' upper nets, the only ones marked as clock nets, take M6 and M7.
+# The clock trees' nets from the root to the taps take M6 and M7 under the wide rule.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # The partition's east edge carries about 300 AXI pins on M4, and with the platform's 25% reserve on
@@ -14,4 +14,69 @@ if {[file exists flow/$level/routing.tcl]} {
 set fill_cells {}
 foreach vt $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# The global router marks as a clock net every net that the timer traces a clock through, and routes
+# each that drives no register on the clock layers, so gate and matching nets took M6 and M7 at
+# single width beside the wide rule's nets, and the router dropped the rule on a tap net to relieve
+# the north-east corner (run pf-24). With the clocks removed for the route, it keeps the tree's own
+# marking: the nets from the root to the taps on M6 and M7 under the rule, every other net on the
+# signal layers. The global route's messages are left in grt_log.
+proc global_route_by_marking {args} {
+  # port delays go first, since the timer still seeds arrivals from a delay whose clock is gone
+  foreach clock [all_clocks] {
+    foreach edge {{} -clock_fall} {
+      unset_input_delay -clock $clock {*}$edge [all_inputs]
+      unset_output_delay -clock $clock {*}$edge [all_outputs]
+    }
+  }
+  delete_clock [all_clocks]
+  tee -variable ::grt_log [list global_route {*}$args]
+  read_constraints
+  source flow/lib/repair_constraints.tcl
+  source flow/$::level/clock.tcl
+}
+
+proc rule_net_names {} {
+  set names {}
+  set list [open $::out/clock_rule_nets.txt]
+  foreach name [split [string trim [read $list]] "\n"] {
+    dict set names $name 1
+  }
+  close $list
+  return $names
+}
+
+# The stage stops when a net of the wide rule lost it, to the router's congestion relief (GRT-0273,
+# whose lines the given log holds) or otherwise, or runs off M6 and M7 for more than a gcell's via
+# stack at a pin.
+proc check_clock_rule {log} {
+  set block [ord::get_db_block]
+  set lost [regexp -all -inline -line {GRT-0273.*$} $log]
+  set off {}
+  set names [dict keys [rule_net_names]]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "routing: rule net $name is gone"
+    }
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      lappend lost $name
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] in {M6 M7}} continue
+      set box [$guide getBox]
+      set long [expr {max([$box dx], [$box dy])}]
+      set short [expr {min([$box dx], [$box dy])}]
+      if {$long > 2 * $short} {
+        lappend off "$name on [[$guide getLayer] getName]"
+        break
+      }
+    }
+  }
+  if {[llength $lost] || [llength $off]} {
+    error "routing: the wide rule lost on [llength $lost] nets ([lrange $lost 0 4]), [llength $off] nets off M6 and M7 ([lrange $off 0 4])"
+  }
+  puts "routing: [llength $names] nets keep the wide rule on M6 and M7"
 }

@@ -5,5 +5,5 @@ set_wire_rc -clock -resistance 0.006 -capacitance 0.18
 # no hardened block below this level
 set balance_block ""
 
-# one designed tree, an H-tree of three levels over the gates
-set designed_clocks {clk 3}
+# one designed tree over the gates
+set designed_clocks {clk}

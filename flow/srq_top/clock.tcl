@@ -32,5 +32,5 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   $gate setPlacementStatus PLACED
 }
 
-# designed trees as in the partition, the ring clock's a single level of taps
-set designed_clocks {clk 3 ring_clk 1}
+# designed trees as in the partition
+set designed_clocks {clk ring_clk}
