@@ -5,7 +5,7 @@ set leaf_load_fF 40.0
 set leaf_span 25
 # a leaf under this load joins its nearest neighbour of the same gate within the wider span
 set leaf_merge_fF 10.0
-set leaf_merge_span 40
+set leaf_merge_span 30
 # leaf buffers sized by their estimated load in fF, so that small and large leaves switch alike
 set leaf_masters {12 BUFx8_ASAP7_75t_SL 26 BUFx12f_ASAP7_75t_SL 1e9 BUFx16f_ASAP7_75t_SL}
 set wire_fF_per_um 0.173
@@ -117,6 +117,13 @@ proc ram_columns {items span} {
     set columns [concat $rest [list [concat $joined [list $item]]]]
   }
   return $columns
+}
+
+# the net that a ram leaf's input hangs from, through the tree's buffers
+proc tree_root_of_leaf {iterm} {
+  global tree_roots
+  array unset tree_roots
+  return [tree_root [$iterm getNet]]
 }
 
 # a pin's capacitance in fF from its liberty port, by master
@@ -322,7 +329,31 @@ proc build_designed_tree {root ram_pins} {
   set items [load_items $root]
   set ::tree_upper {}
   set ::htree_levels_seen 0
-  set top [htree_region $items]
+  set depth 0
+  while {[llength $items] > 4 * $::tap_loads * (1 << (2 * $depth))} {
+    incr depth
+  }
+  set top [htree_region $items $depth]
+
+  # each ram column's leaf hangs from its nearest tap
+  foreach ram_leaf [$block getInsts] {
+    if {![string match *clock_ram* [$ram_leaf getName]]} continue
+    set input [$ram_leaf findITerm A]
+    if {[tree_root_of_leaf $input] ne $root} continue
+    lassign [item_of $input] - x y
+    set nearest ""
+    foreach tap $::tree_upper {
+      if {![string match *clock_tap* [$tap getName]]} continue
+      lassign [item_of [$tap findITerm A]] - tx ty
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $tap
+        set nearest_distance $distance
+      }
+    }
+    $input disconnect
+    $input connect [[$nearest findITerm Y] getNet]
+  }
 
   # The root's arms reach across the level from the pin, so the root drives two halves' branches
   # rather than four quarters' (run clk-t6 read 99 ps of slew at the far quarters).
@@ -330,14 +361,21 @@ proc build_designed_tree {root ram_pins} {
     set top [lmap half [median_halves $top] { branch_over $half }]
   }
 
-  # a root buffer at the pin, where the pin's driver could not drive the first arm itself
+  # A root buffer at the pin, where the pin's driver could not drive the first arm itself, or midway
+  # between the halves' branches where root_at_centre is set, so that its arms are equal and short.
   if {$::root_buffer ne ""} {
     set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
     set pin_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
     set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
-    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu + 2.0}]
+    if {[info exists ::root_at_centre] && $::root_at_centre} {
+      set xs [lmap item $top { lindex $item 1 }]
+      set ys [lmap item $top { lindex $item 2 }]
+      set px [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set py [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    }
     insert_buffer -load_pins [lmap item $top { sta_pin_of [lindex $item 0] }] -buffer_cell $::root_buffer \
-      -location [list $px [expr {$py + 2.0}]] -buffer_name clock_root
+      -location [list $px $py] -buffer_name clock_root
     lappend ::tree_upper [driver_inst [lindex $top 0 0]]
   }
   mark_tree_nets $root
@@ -358,6 +396,9 @@ proc leaf_loads {pattern} {
 }
 
 proc load_summary {loads} {
+  if {[llength $loads] == 0} {
+    return "no leaves"
+  }
   return [format "%d leaves, min %.1f, median %.1f, max %.1f fF" [llength $loads] [lindex $loads 0] \
     [lindex $loads [expr {[llength $loads] / 2}]] [lindex $loads end]]
 }
@@ -434,13 +475,13 @@ proc median_halves {items} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# The buffers that drive a region of the tree, at most four, as items. A region of up to four taps'
-# loads gets its taps, of at most tap_loads loads each. A larger region is cut into quarters of equal
-# count, at the median across the longer side and each half again, and each quarter's buffers get a
-# branch midway between them, so that every tap sits at the same depth and no branch drives more
-# than four buffers.
-proc htree_region {items} {
-  if {[llength $items] <= 4 * $::tap_loads} {
+# The buffers that drive a region of the tree, at most four, as items. A region at the given depth
+# of quarters below the tree's top gets its taps, of at most tap_loads loads each. A larger region is
+# cut into quarters of equal count, at the median across the longer side and each half again, and
+# each quarter's buffers get a branch midway between them, so that every tap sits at the same depth
+# and no branch drives more than four buffers.
+proc htree_region {items depth} {
+  if {$depth == 0} {
     set taps [buffer_groups [cut_groups $items $::tap_loads 1e9] $::tap_buffer clock_tap]
     foreach tap $taps {
       lappend ::tree_upper [[lindex $tap 0] getInst]
@@ -454,7 +495,7 @@ proc htree_region {items} {
   set made {}
   foreach quarter $quarters {
     if {[llength $quarter]} {
-      lappend made [branch_over [htree_region $quarter]]
+      lappend made [branch_over [htree_region $quarter [expr {$depth - 1}]]]
     }
   }
   return $made
@@ -624,44 +665,48 @@ proc tree_rule_nets {} {
   return $nets
 }
 
-# Every register and ram clock pin on a clock port's net tree hangs from a leaf of the designed tree,
-# and a pin that does not stops the stage.
+# Every register and ram clock pin hangs from a leaf of a designed clock's tree, and a pin that does
+# not, is left unconnected or sits on a net without a driver stops the stage.
 proc check_tree_sinks {ports} {
+  global tree_roots
+  array unset tree_roots
   set left {}
   set sinks 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] && [$master getName] ni $::rams} continue
-    if {[is_gate $inst] || [$master isBlock]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[[$iterm getMTerm] getName] ni {CLK clk}} continue
-      set root [tree_root [$iterm getNet]]
-      set port ""
-      foreach bterm [$root getBTerms] {
-        set port [$bterm getName]
+    set ram [expr {[$master getName] in $::rams}]
+    if {!$ram && (![$master isSequential] || [$master isBlock] || [is_gate $inst])} continue
+    set clock [$inst findITerm [expr {$ram ? "clk" : "CLK"}]]
+    if {$clock eq "NULL"} continue
+    incr sinks
+    set name "[$inst getName]/[[$clock getMTerm] getName]"
+    if {[$clock getNet] eq "NULL"} {
+      lappend left "$name (unconnected)"
+      continue
+    }
+    if {[catch {driver_inst $clock} driver]} {
+      lappend left "$name (no driver)"
+      continue
+    }
+    if {![regexp {clock_(leaf|ram)} [$driver getName]]} {
+      lappend left "$name ([$driver getName])"
+      continue
+    }
+
+    # the leaf's tree leads to a designed clock's port, behind a gate or not
+    set root [tree_root [$clock getNet]]
+    foreach other [$root getITerms] {
+      if {[$other isOutputSignal] && [is_gate [$other getInst]]} {
+        set root [tree_root [[[$other getInst] findITerm CLK] getNet]]
       }
-      if {$port eq "" && [llength [$root getITerms]] > 0} {
-        # behind a gate: the gate's own clock net leads to the port
-        foreach other [$root getITerms] {
-          if {[$other isOutputSignal] && [is_gate [$other getInst]]} {
-            set root [tree_root [[[$other getInst] findITerm CLK] getNet]]
-            foreach bterm [$root getBTerms] {
-              set port [$bterm getName]
-            }
-          }
-        }
-      }
-      if {$port ni $ports} continue
-      incr sinks
-      set driver [driver_inst $iterm]
-      if {![regexp {clock_(leaf|ram)} [$driver getName]]} {
-        lappend left "[$inst getName]/[[$iterm getMTerm] getName] ([$driver getName])"
-      }
+    }
+    set port [lmap bterm [$root getBTerms] { $bterm getName }]
+    if {[lindex $port 0] ni $ports} {
+      lappend left "$name (off the designed clocks)"
     }
   }
   if {[llength $left]} {
     error "clock: [llength $left] clock pins not on a leaf of the designed tree: [lrange $left 0 9]"
   }
-  puts "clock: $sinks register and ram clock pins, each on a leaf of the designed tree"
+  puts "clock: $sinks register and ram clock pins, each on a leaf of a designed tree"
 }

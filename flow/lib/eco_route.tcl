@@ -10,12 +10,30 @@ source flow/lib/leaf_split.tcl
 set eco_new_global_route [expr {[info exists ::env(ECO_NEW_GLOBAL_ROUTE)] && $::env(ECO_NEW_GLOBAL_ROUTE)}]
 read_db [expr {$eco_new_global_route ? "$out/6_4_eco_placed.odb" : "$out/6_3_route.odb"}]
 set ::clock_tree_built 1
-read_constraints
-source flow/lib/repair_constraints.tcl
-source flow/$level/clock.tcl
 source flow/$level/eco.tcl
 source flow/lib/routing.tcl
 set block [ord::get_db_block]
+
+# The fallback session routes every signal net again from a new global route, before the
+# constraints are read. A new global route of the whole level can end a track short where the flow's
+# own did not (run pf-22's left 4 gcells one track over beside the AXI read pins). Detailed routing
+# resolves that, and its violations are counted below, so the route goes on with the overflow
+# reported.
+if {$eco_new_global_route} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: every signal net routed again from a new global route"
+  global_route_by_marking -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt \
+    -allow_congestion
+  check_clock_rule $::grt_log
+}
+
+read_constraints
+source flow/lib/repair_constraints.tcl
+source flow/$level/clock.tcl
 
 # timing from the routed wires, one parasitic annotation a corner
 proc annotate_routed {name} {
@@ -82,22 +100,14 @@ proc destroy_signal_wires {} {
   }
 }
 
-if {$eco_new_global_route} {
-  destroy_signal_wires
-  puts "eco: every signal net routed again from a new global route"
-  # A new global route of the whole level can end a track short where the flow's own did not: run
-  # pf-22's left 4 gcells one track over beside the AXI read pins. Detailed routing resolves that, and
-  # its violations are counted below, so the route goes on with the overflow reported.
-  global_route_by_marking -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt \
-    -allow_congestion
-  check_clock_rule $::grt_log
-} else {
+if {!$eco_new_global_route} {
   annotate_routed 6_3_route
   report_stage eco_in
   report_corners eco_in
 
   # cells as routed, so that only new and resized cells move
   set routed_masters [routed_masters]
+  incremental_clock_layers
   global_route -start_incremental
 
   # leaves whose routed wires break the clock slew limit
@@ -126,6 +136,7 @@ if {$eco_new_global_route} {
     }
   }
   global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+  restore_tree_marking
   puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets given new global routes"
   write_db $out/6_4_eco_placed.odb
   destroy_signal_wires
@@ -143,6 +154,7 @@ if {[info exists eco_second_round] && $eco_second_round} {
   annotate_routed 6_4_round
   report_corners eco_round
   set round_masters [routed_masters]
+  incremental_clock_layers
   global_route -start_incremental
   split_slow_leaves $leaf_slew_limit_ps
   # Slew, capacitance and fanout only: repeaters for wire length in this round put two BUFx2 on the
@@ -170,6 +182,7 @@ if {[info exists eco_second_round] && $eco_second_round} {
     }
   }
   global_route -end_incremental -congestion_report_file $out/reports/eco_round_congestion.rpt
+  restore_tree_marking
   puts "eco: second round, [llength $round_changed] cells new or resized, [dict size $touched] nets routed again"
   detailed_route -output_drc $out/reports/eco_round_drc.rpt -verbose 1
   puts "eco: [count_markers $out/reports/eco_round_drc.rpt] violations left by the router after the second round"

@@ -4,11 +4,9 @@ source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/report_corners.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/designed_tree.tcl
 read_db $out/6_1_cts.odb
 set ::clock_tree_built 1
-read_constraints
-source flow/lib/repair_constraints.tcl
-source flow/$level/clock.tcl
 source flow/$level/eco.tcl
 source flow/lib/routing.tcl
 
@@ -18,6 +16,10 @@ set iterations [expr {[info exists congestion_iterations] ? $congestion_iteratio
 global_route_by_marking -congestion_iterations $iterations -congestion_report_file $out/reports/grt_congestion.rpt \
   -verbose {*}$congestion
 check_clock_rule $grt_log
+
+read_constraints
+source flow/lib/repair_constraints.tcl
+source flow/$level/clock.tcl
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
 report_corners grt_unrepaired
@@ -26,12 +28,14 @@ report_corners grt_unrepaired
 repair_design -max_wire_length $max_wire_um
 repair_timing -setup -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+incremental_clock_layers
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 tee -variable grt_log [list global_route -end_incremental \
   -congestion_report_file $out/reports/grt_congestion_repaired.rpt {*}$congestion]
 check_clock_rule $grt_log
+restore_tree_marking
 check_placement -verbose
 global_connect
 check_supplies
@@ -48,4 +52,5 @@ set judged [open $out/grt_judgement.txt w]
 puts $judged "[lindex $fields 4] [lindex $fields 5]"
 close $judged
 report_clock_tree grt
+report_tree_figures grt
 write_db $out/6_2_grt.odb

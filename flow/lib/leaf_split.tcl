@@ -60,9 +60,14 @@ proc split_slow_leaves {limit_ps} {
     }
     set far [expr {[lindex $distances 0] > [lindex $distances 1] ? $first : $second}]
 
-    set name [$inst getName]_split
+    # a leaf split in the first round may be split again in the second, so names are numbered
+    set suffix 0
+    while {[$block findInst [$inst getName]_split$suffix] ne "NULL" || [$block findNet [$net getName]_split$suffix] ne "NULL"} {
+      incr suffix
+    }
+    set name [$inst getName]_split$suffix
     set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    set split_net [odb::dbNet_create $block [$net getName]_split]
+    set split_net [odb::dbNet_create $block [$net getName]_split$suffix]
     [$buffer findITerm A] connect [[$inst findITerm A] getNet]
     [$buffer findITerm Y] connect $split_net
     foreach item $far {

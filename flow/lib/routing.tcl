@@ -19,22 +19,39 @@ foreach vt $vt_tags {
 # The global router marks as a clock net every net that the timer traces a clock through, and routes
 # each that drives no register on the clock layers, so gate and matching nets took M6 and M7 at
 # single width beside the wide rule's nets, and the router dropped the rule on a tap net to relieve
-# the north-east corner (run pf-24). With the clocks removed for the route, it keeps the tree's own
-# marking: the nets from the root to the taps on M6 and M7 under the rule, every other net on the
-# signal layers. The global route's messages are left in grt_log.
+# the north-east corner (run pf-24). A level is therefore routed before its constraints are read, with
+# no clock defined, and the router keeps the tree's own marking: the nets from the root to the taps
+# on M6 and M7 under the rule, every other net on the signal layers. A clock cannot be taken away
+# instead, since the timer keeps port delays whose reference pin it cannot unset. The global route's
+# messages are left in grt_log.
 proc global_route_by_marking {args} {
-  # port delays go first, since the timer still seeds arrivals from a delay whose clock is gone
-  foreach clock [all_clocks] {
-    foreach edge {{} -clock_fall} {
-      unset_input_delay -clock $clock {*}$edge [all_inputs]
-      unset_output_delay -clock $clock {*}$edge [all_outputs]
+  if {[llength [all_clocks]]} {
+    error "routing: the global route by the tree's marking needs a session without clocks"
+  }
+  tee -variable ::grt_log [list global_route {*}$args]
+}
+
+# Incremental routes run with the clocks defined, and the router may mark every net of the clock
+# network again as it sets up. Nets that it routes then take the signal layers, since the rule's nets
+# are never among them, and the tree's own marking is restored from the rule's list afterwards.
+proc incremental_clock_layers {} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+proc restore_tree_marking {} {
+  set rule [rule_net_names]
+  set restored 0
+  foreach net [[ord::get_db_block] getNets] {
+    set type [expr {[dict exists $rule [$net getName]] ? "CLOCK" : "SIGNAL"}]
+    if {[$net getSigType] eq "CLOCK" && $type eq "SIGNAL"} {
+      $net setSigType SIGNAL
+      incr restored
+    }
+    if {$type eq "CLOCK"} {
+      $net setSigType CLOCK
     }
   }
-  delete_clock [all_clocks]
-  tee -variable ::grt_log [list global_route {*}$args]
-  read_constraints
-  source flow/lib/repair_constraints.tcl
-  source flow/$::level/clock.tcl
+  puts "routing: $restored nets below the taps marked as signal nets again"
 }
 
 proc rule_net_names {} {
@@ -64,8 +81,12 @@ proc check_clock_rule {log} {
       lappend lost $name
       continue
     }
+    set upper 0
     foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] in {M6 M7}} continue
+      if {[[$guide getLayer] getName] in {M6 M7}} {
+        incr upper
+        continue
+      }
       set box [$guide getBox]
       set long [expr {max([$box dx], [$box dy])}]
       set short [expr {min([$box dx], [$box dy])}]
@@ -73,6 +94,9 @@ proc check_clock_rule {log} {
         lappend off "$name on [[$guide getLayer] getName]"
         break
       }
+    }
+    if {$upper == 0} {
+      lappend off "$name without a guide on M6 or M7"
     }
   }
   if {[llength $lost] || [llength $off]} {
