@@ -361,19 +361,12 @@ proc build_designed_tree {root ram_pins} {
     set top [lmap half [median_halves $top] { branch_over $half }]
   }
 
-  # A root buffer at the pin, where the pin's driver could not drive the first arm itself, or midway
-  # between the halves' branches where root_at_centre is set, so that its arms are equal and short.
+  # a root buffer at the pin, where the pin's driver could not drive the first arm itself
   if {$::root_buffer ne ""} {
     set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
     set pin_box [[lindex [[lindex [$root getBTerms] 0] getBPins] 0] getBBox]
     set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
     set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu + 2.0}]
-    if {[info exists ::root_at_centre] && $::root_at_centre} {
-      set xs [lmap item $top { lindex $item 1 }]
-      set ys [lmap item $top { lindex $item 2 }]
-      set px [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-      set py [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-    }
     insert_buffer -load_pins [lmap item $top { sta_pin_of [lindex $item 0] }] -buffer_cell $::root_buffer \
       -location [list $px $py] -buffer_name clock_root
     lappend ::tree_upper [driver_inst [lindex $top 0 0]]

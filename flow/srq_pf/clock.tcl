@@ -8,6 +8,3 @@ set balance_block ""
 # one designed tree over the gates
 set designed_clocks {clk}
 
-# The pin lies mid-south and the east half's branch 160 um from it, which read 59.8 ps of slew at SS
-# with the root at the pin. The root sits midway between the halves' branches, fed from the pin.
-set root_at_centre 1
