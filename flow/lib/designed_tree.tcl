@@ -369,7 +369,9 @@ proc build_designed_tree {root ram_pins} {
     set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu + 2.0}]
     insert_buffer -load_pins [lmap item $top { sta_pin_of [lindex $item 0] }] -buffer_cell $::root_buffer \
       -location [list $px $py] -buffer_name clock_root
-    lappend ::tree_upper [driver_inst [lindex $top 0 0]]
+    set root_inst [driver_inst [lindex $top 0 0]]
+    lappend ::tree_upper $root_inst
+    repeat_long_arms $root_inst
   }
   mark_tree_nets $root
   puts "clock: [$root getName] designed tree, $gates gates, $matchers matching buffers, $leaves leaves, $::htree_levels_seen\
@@ -492,6 +494,40 @@ proc htree_region {items depth} {
     }
   }
   return $made
+}
+
+# An arm of the root longer than arm_limit um gets repeaters at even steps along an L, upright from
+# the root first. The partition's east half hangs 161 um from its pin (59.6 ps of slew at SS) and
+# the top's ring clock tap 216 um from its port (81.7 ps).
+set arm_limit 110
+proc repeat_long_arms {driver} {
+  lassign [item_of [$driver findITerm Y]] - xd yd
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [item_of $iterm] - xl yl
+    set vertical [expr {abs($yl - $yd)}]
+    set length [expr {$vertical + abs($xl - $xd)}]
+    set count [expr {int(ceil($length / $::arm_limit)) - 1}]
+    set load $iterm
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set walked [expr {$length * $step / ($count + 1)}]
+      if {$walked <= $vertical} {
+        set x $xd
+        set y [expr {$yd + ($yl > $yd ? $walked : -$walked)}]
+      } else {
+        set y $yl
+        set x [expr {$xd + ($xl > $xd ? 1 : -1) * ($walked - $vertical)}]
+      }
+      insert_buffer -load_pins [list [sta_pin_of $load]] -buffer_cell $::branch_buffer -location [list $x $y] \
+        -buffer_name clock_branch
+      set repeater [driver_inst $load]
+      lappend ::tree_upper $repeater
+      set load [$repeater findITerm A]
+    }
+    if {$count > 0} {
+      puts [format "clock: %.1f um arm from %s to %s, %d repeaters" $length [$driver getName] [[$iterm getInst] getName] $count]
+    }
+  }
 }
 
 # a branch buffer midway between the given buffers, as an item

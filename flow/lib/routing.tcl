@@ -54,6 +54,31 @@ proc restore_tree_marking {} {
   puts "routing: $restored nets below the taps marked as signal nets again"
 }
 
+# The router's congestion relief can drop the rule on a net that only passes a crowded gcell (a tap
+# net among the refill engine's tag gates, runs clk-v3 and pf-25), and the overflow is gone by the
+# end. Such a net is routed again under its rule by an incremental route, whose messages replace
+# grt_log for the rule check.
+proc reroute_lost_rule_nets {} {
+  set lost [regexp -all -inline -line {GRT-0273.*for net: (\S+)} $::grt_log]
+  if {[llength $lost] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach {line name} $lost {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    puts "routing: $name routed again under the wide rule"
+  }
+  tee -variable ::grt_log {global_route -end_incremental}
+}
+
 proc rule_net_names {} {
   set names {}
   set list [open $::out/clock_rule_nets.txt]
