@@ -13,6 +13,15 @@ flow_common := flow/lib/platform.tcl flow/lib/open.tcl flow/lib/checks.tcl
 # so a stage reruns when content changes and never because of file dates.
 flow_hash = $(firstword $(shell (sha256sum $(1); echo '$(2)') | sha256sum))
 
+# Kit files, the sign-off library that the constraints source and the tools' versions go into the
+# first hash of every level, so that another kit or tool build reruns the flow.
+flow_kit := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/*.lib* $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/gds/*.gds \
+  $(PLATFORM_DIR)/KLayout/asap7.ly?)) $(PLATFORM_DIR)/liberty_suppressions.tcl $(PLATFORM_DIR)/setRC.tcl \
+  $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(FLOW_HOME)/scripts/abc_speed.script /opt/signoff/sdc.tcl
+flow_tools := $(shell ($(YOSYS) -V; $(OPENROAD) -version; klayout -v) 2>/dev/null)
+flow_kit_hash := $(call flow_hash,$(flow_kit),$(flow_tools))
+
 # run one stage: level, stage, tool command, script, sdc, stages whose stamps it outdates
 define flow_run
 	@mkdir -p $(FLOW_BUILD)/$(1)/stamps $(FLOW_BUILD)/$(1)/logs
@@ -32,7 +41,7 @@ define flow_level
 $(2)_sdc := constraints/$(1)/flow.sdc
 $(2)_sdc_files := $$(sort $$(wildcard constraints/$(1)/*.sdc))
 $(2)_rtl := $$(if $$(wildcard flow/$(1)/sources.txt),flow/$(1)/sources.txt $$(shell grep -v '^#' flow/$(1)/sources.txt),$$(flow_rtl))
-$(2)_synth_hash := $$(call flow_hash,$$($(2)_rtl) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,count=$(flow_srq_count))
+$(2)_synth_hash := $$(call flow_hash,$$($(2)_rtl) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,count=$(flow_srq_count) kit=$(flow_kit_hash))
 $(2)_floorplan_hash := $$(call flow_hash,$$(flow_common) $$(sort $$($(2)_sdc_files) $$($(2)_sdc)) flow/lib/floorplan.tcl flow/$(1)/floorplan.tcl,$$($(2)_synth_hash) $(4))
 $(2)_pdn_hash := $$(call flow_hash,flow/lib/pdn.tcl,$$($(2)_floorplan_hash))
 $(2)_scan_hash := $$(call flow_hash,flow/lib/scan.tcl,$$($(2)_pdn_hash))
@@ -129,7 +138,7 @@ synth-counts: | $(pf_stamps)/synth.$(pf_synth_hash) $(top_stamps)/synth.$(top_sy
 	@cat $(FLOW_BUILD)/srq_pf/synth_counts.csv $(FLOW_BUILD)/srq_top/synth_counts.csv
 
 # index file alone at the slow corner, with the grant budget on its request inputs
-index_synth_hash := $(call flow_hash,$(flow_rtl) flow/lib/synth.tcl flow/lib/platform.tcl flow/index_file/setup.tcl,count=$(flow_srq_count))
+index_synth_hash := $(call flow_hash,$(flow_rtl) flow/lib/synth.tcl flow/lib/platform.tcl flow/index_file/setup.tcl,count=$(flow_srq_count) kit=$(flow_kit_hash))
 index_timing_hash := $(call flow_hash,flow/index_file/timing.tcl flow/index_file/grant.sdc,$(index_synth_hash))
 $(FLOW_BUILD)/index_file/stamps/synth.$(index_synth_hash):
 	$(call flow_run,index_file,synth,$(YOSYS) -c,flow/lib/synth.tcl,,synth timing)
