@@ -22,17 +22,34 @@ flow_kit := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/*.lib* $(PLATFORM_DIR)/le
 flow_tools := $(shell ($(YOSYS) -V; $(OPENROAD) -version; klayout -v) 2>/dev/null)
 flow_kit_hash := $(call flow_hash,$(flow_kit),$(flow_tools))
 
+# A stamp keeps the sha256 of each file that its stage wrote in the level's folder, the appended
+# tables aside, and no stage starts while a file of its level's stamps, or of a level it reads, has
+# changed. A stage run by hand or a stamp renamed would otherwise leave results that no hash names.
+# Stamps written before they kept sums are empty and are not checked.
+flow_reads.srq_top := srq_pf
+flow_check = for level in $(1) $(flow_reads.$(1)); do \
+	  for stamp in $(FLOW_BUILD)/$$level/stamps/*; do \
+	    [ -s $$stamp ] || continue; \
+	    (cd $(FLOW_BUILD)/$$level && sha256sum --check --quiet stamps/$$(basename $$stamp)) || \
+	      { echo "flow: results of $$stamp changed after it was written; remove it and the stamps of the stages after it to run them again"; exit 1; }; \
+	  done; \
+	done
+flow_seal = (cd $(FLOW_BUILD)/$(1) && find . -maxdepth 1 -type f -newer stamps/$(notdir $(2)).start ! -name '*.csv' | \
+	  sort | xargs -r sha256sum) > $(2).sums && mv $(2).sums $(2) && rm -f $(2).start
+
 # run one stage: level, stage, tool command, script, sdc, stages whose stamps it outdates
 define flow_run
 	@mkdir -p $(FLOW_BUILD)/$(1)/stamps $(FLOW_BUILD)/$(1)/logs
 	@rm -f $(foreach stage,$(6),$(FLOW_BUILD)/$(1)/stamps/$(stage).*)
+	@$(call flow_check,$(1))
+	@touch $@.start
 	@echo "flow: $(1) $(2)"
 	@start=$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_SDC=$(5) SRQ_COUNT=$(flow_srq_count) \
 	  $(3) $(4) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	  { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(2).log; echo "flow: $(1) $(2) failed, log in $(FLOW_BUILD)/$(1)/logs/$(2).log"; exit 1; }; \
 	echo "$(2),$$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/$(1)/times.csv
-	@touch $@
+	@$(call flow_seal,$(1),$@)
 endef
 
 # level, short name, stages after synthesis, the floorplan's extra hash input and prerequisite, the
@@ -115,6 +132,8 @@ $(eval $(call flow_level,srq_pf,pf,$(flow_later_stages) views,,,))
 pf_views_hash := $(call flow_hash,flow/lib/views.tcl flow/lib/clock_tree.tcl,$(pf_final_hash))
 $(pf_stamps)/views.$(pf_views_hash): | $(pf_stamps)/final.$(pf_final_hash)
 	@rm -f $(pf_stamps)/views.*
+	@$(call flow_check,srq_pf)
+	@touch $@.start
 	@for corner in slow typical fast; do \
 	  echo "flow: srq_pf views $$corner"; \
 	  start=$$(date +%s); \
@@ -123,7 +142,7 @@ $(pf_stamps)/views.$(pf_views_hash): | $(pf_stamps)/final.$(pf_final_hash)
 	    { tail -n 40 $(FLOW_BUILD)/srq_pf/logs/views_$$corner.log; echo "flow: srq_pf views failed at $$corner"; exit 1; }; \
 	  echo "views_$$corner,$$(( $$(date +%s) - start ))" >> $(FLOW_BUILD)/srq_pf/times.csv; \
 	done
-	@touch $@
+	@$(call flow_seal,srq_pf,$@)
 
 .PHONY: pf-views
 pf-views: $(pf_stamps)/views.$(pf_views_hash)

@@ -18,13 +18,15 @@ handoff_supplies.srq_top := VDD=power VDD_PF=power VSS=ground
 top_views_hash := $(call flow_hash,flow/lib/views.tcl flow/lib/clock_tree.tcl,$(top_final_hash))
 $(top_stamps)/views.$(top_views_hash): | $(top_stamps)/final.$(top_final_hash)
 	@rm -f $(top_stamps)/views.*
+	@$(call flow_check,srq_top)
+	@touch $@.start
 	@for corner in slow typical fast; do \
 	  echo "flow: srq_top views $$corner"; \
 	  FLOW_LEVEL=srq_top FLOW_OUT=$(FLOW_BUILD)/srq_top FLOW_SDC=$(top_sdc) FLOW_CORNER=$$corner \
 	    $(OPENROAD) -no_init -exit flow/lib/views.tcl > $(FLOW_BUILD)/srq_top/logs/views_$$corner.log 2>&1 || \
 	    { tail -n 40 $(FLOW_BUILD)/srq_top/logs/views_$$corner.log; echo "flow: srq_top views failed at $$corner"; exit 1; }; \
 	done
-	@touch $@
+	@$(call flow_seal,srq_top,$@)
 
 .PHONY: top-views handoff handoff-views handoff-readback handoff-readback-fault layout-picture layout-picture-fault
 top-views: $(top_stamps)/views.$(top_views_hash)
