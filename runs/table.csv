@@ -124,3 +124,8 @@ top-23 ring inputs' hold margin,srq_top,grt,-24.7,-130.5,-24.7,-1.3,0,,44841,594
 top-23 ring inputs' hold margin,srq_top,route,-55.5,-871.6,-55.5,-4.1,0,0,44841,5947.6,sixth_pass.rst
 top-23 ring inputs' hold margin,srq_top,final,3.3,0.0,3.3,5.0,0,0,,,sixth_pass.rst
 release 1.1 2185ff9,both,final,5.3,0.0,5.3,5.1,0,0,,,release_1_1.rst
+clean d0b085d,srq_pf,place,-13.8,-280.4,-13.8,9.1,,,28562,3945.0,stage_repeat.rst
+clean d0b085d,srq_pf,cts,0.1,0.0,0.1,10.0,,,32363,4315.6,stage_repeat.rst
+clean d0b085d,srq_pf,grt,-13.1,-305.7,-13.1,5.3,0,,33210,4413.3,stage_repeat.rst
+clean d0b085d,srq_pf,route,-27.1,-292.3,-27.1,-2.0,0,0,33210,4413.3,stage_repeat.rst
+clean d0b085d,srq_pf,final,5.9,0.0,5.9,7.3,0,0,,,stage_repeat.rst
