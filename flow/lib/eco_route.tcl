@@ -108,7 +108,6 @@ if {!$eco_new_global_route} {
 
   # cells as routed, so that only new and resized cells move
   set routed_masters [routed_masters]
-  incremental_clock_layers
   global_route -start_incremental
 
   # leaves whose routed wires break the clock slew limit
@@ -155,7 +154,6 @@ if {[info exists eco_second_round] && $eco_second_round} {
   annotate_routed 6_4_round
   report_corners eco_round
   set round_masters [routed_masters]
-  incremental_clock_layers
   global_route -start_incremental
   split_slow_leaves $leaf_slew_limit_ps
   # Slew, capacitance and fanout only: repeaters for wire length in this round put two BUFx2 on the

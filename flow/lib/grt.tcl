@@ -29,7 +29,6 @@ report_corners grt_unrepaired
 repair_design -max_wire_length $max_wire_um
 repair_timing -setup -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
-incremental_clock_layers
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
 detailed_placement

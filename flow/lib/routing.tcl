@@ -32,12 +32,10 @@ proc global_route_by_marking {args} {
 }
 
 # Incremental routes run with the clocks defined, and the router may mark every net of the clock
-# network again as it sets up. Nets that it routes then take the signal layers, since the rule's nets
-# are never among them, and the tree's own marking is restored from the rule's list afterwards.
-proc incremental_clock_layers {} {
-  set_routing_layers -signal M2-M7 -clock M2-M7
-}
-
+# network as a clock net again as it sets up. The tree's own marking is restored from the rule's list
+# after each, and the count of nets restored is reported. The clock layers stay M6 and M7, since
+# legalization after repair moves the taps' loads and the rule's nets are then routed again (run
+# pf-25 put 31 of them on M2 and M3 with the clock layers widened).
 proc restore_tree_marking {} {
   set rule [rule_net_names]
   set restored 0
