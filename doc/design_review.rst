@@ -516,8 +516,13 @@ partition's routed run pf-23 and a trial top on the previous placement.
      - A leaf span of about 25 um, at most four taps a branch, and equal
        leaf loads.
      - ``signoff`` clocks check on the routed levels (run pf-23 passes
-       with 55.8 ps)
-     - open
+       with 55.8 ps), leaf loads and slews in the clock stage's report
+     - partly met: no branch drives more than four buffers, every tap sits
+       at one depth, leaves keep within 25 um (30 um where a small leaf
+       joins a neighbour) and the worst branch slew is 39.3 ps at SS (run
+       pf-25 at the clock-tree stage). Leaf loads are not equal: 0.6 to
+       37.5 fF, median 15.0 fF, since the placer spreads each gate's
+       registers; three structures missed (``runs/clock_tree_1_2.rst``)
    * - C10
      - The global router treats every net of the clock network as a clock
        net, so gate and leaf nets also route on M6 and M7 at single width,
@@ -526,8 +531,16 @@ partition's routed run pf-23 and a trial top on the previous placement.
      - moderate
      - Fail the stage when a net loses its rule, and relieve the east
        region.
-     - the global-route log
-     - open
+     - the global-route log, the rule check of the global-route stage
+     - partly met: the global route runs before the constraints are read
+       and keeps the tree's marking, a net that lost its rule is routed
+       again under it, and the stage stops on a rule net without the rule
+       or off M6 and M7 (stopped clk-t8b and clk-v3; run pf-25 keeps the
+       rule on all 25 nets after the first route). The incremental route
+       after repair takes one tap net (``net11498``) onto M5, and the stage
+       stops there, so no level has yet been routed with the new tree.
+       Widening M6 and M7 did not relieve the east, whose overflow lies on
+       the lower layers
    * - C11
      - The top is balanced to the partition at SS only. At FF the earliest
        top register is about 45 ps ahead of the latest partition register,
@@ -546,8 +559,11 @@ partition's routed run pf-23 and a trial top on the previous placement.
        RAMs out.
      - moderate
      - A RAM branch at the nearest tap, with the RAM pins balanced too.
-     - ``signoff`` clocks check
-     - open
+     - ``signoff`` clocks check, the column lines of the clock stage's log
+     - met at the clock-tree stage: each column of RAMs has a leaf of its
+       own on its nearest tap, delayed toward the mean of its feeding
+       registers (run pf-25). Balance only adds delay, so a column may stand
+       up to one BUFx2 step off its registers (D5)
    * - C13
      - The trunk's nets are marked as clock nets by a name pattern that
        does not match the repeaters, every RAM clock pin is taken off its
@@ -557,7 +573,99 @@ partition's routed run pf-23 and a trial top on the previous placement.
      - Mark the nets from the repeaters found, check every RAM pin after
        the tree, and give the RAM step a fallback.
      - a clock-tree stage that stops on a left pin
+     - met: the trunk's and balance buffers' nets are marked from the
+       buffers that the builders record, RAM columns need no matching
+       buffer, and the stage stops on a register or RAM clock pin off the
+       tree's leaves, unconnected or without a driver (seen to stop on a
+       RAM pin moved to a tap net and on an unconnected register, trial
+       clk-t7)
+
+Cases D1 to D12 came from a review of the rebuilt tree, given the
+requirements, the plan and the change (commit 449690c), before its first
+routed run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - D1
+     - The global route without clocks deleted the clocks and read the
+       constraints again, which the timer refuses (a port delay with a
+       reference pin cannot be unset) and which crashed the router.
+     - serious
+     - Route in a session before the constraints are read.
+     - fixed (clk-t7 onward)
+   * - D2
+     - The root's arm to the partition's east half runs 161 um and read
+       59.8 ps at SS, and the top's ring clock arm 225 um.
+     - serious
+     - Repeaters on long arms.
+     - fixed: 39.3 ps (pf-25), 50.6 ps at the top (clk-ttop2)
+   * - D3
+     - RAM clock pins, which are blocks, and unconnected clock pins passed
+       the sink check.
+     - moderate
+     - Check RAMs and unconnected or undriven pins.
+     - fixed, seen to stop on both (clk-t7)
+   * - D4
+     - Taps are formed by count, so a RAM column joined a tap up to 77 um
+       away.
+     - moderate
+     - Hang each column on its nearest tap.
+     - fixed (clk-v3 onward)
+   * - D5
+     - RAM balance only adds BUFx2 steps of about 19 ps within 12 ps, so
+       bank 0's RAMs stood 10 ps early and bank 1's 8 ps late, and the
+       target leaves out the registers that capture the RAM read.
+     - moderate
+     - A two-sided correction, aimed at the capture side too.
+     - open: queue-to-RAM and RAM-to-crossbar flat setup to be read on
+       the routed levels
+   * - D6
+     - Leaf loads are not equal, and joined leaves reached 39.4 um.
+     - moderate
+     - Joins within 30 um, and a derived band in the specification.
+     - partly met (C9)
+   * - D7
+     - A quarter one load over its share got an extra branch level.
+     - moderate
+     - Fix the depth from the total count.
+     - fixed (clk-v3 onward)
+   * - D8
+     - Balance pads toward the latest group only (C6).
+     - moderate
+     - Balance toward the median and speed up late groups.
      - open
+   * - D9
+     - Incremental routes run with clocks defined and may mark gate nets
+       as clock nets again.
+     - moderate
+     - Restore the tree's marking after each and count it.
+     - fixed in the scripts: the count is written to the global-route and
+       ECO logs; no run has reached it yet
+   * - D10
+     - The rule check passed a rule net without guides on M6 and M7.
+     - minor
+     - Require M6 or M7 guides.
+     - fixed
+   * - D11
+     - The slew report left out gate and matching nets, ran at the clock
+       tree only, and failed on a level without RAM leaves.
+     - minor
+     - Report at global route too and guard the empty list.
+     - fixed in part: global route reports it; gate and matching nets are
+       still left out
+   * - D12
+     - A leaf split twice in the ECO reused its name, which stops the
+       session.
+     - minor
+     - Number the splits.
+     - fixed
 
 Surviving mutants
 -----------------

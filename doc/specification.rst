@@ -779,8 +779,8 @@ Clock tree
 ``clk`` enters at the southwest corner. The top builds its tree from there to
 its registers, the context RAM and the partition's clock gate. The partition
 builds the tree inside it from its clock pin. RAM clock pins are taken off
-the net before the tree is built and joined to the leaf of the nearest
-ungated register afterwards, rather than given a macro tree. The top's
+the net before the tree is built and joined to leaves of their own on the
+register tree, rather than given a macro tree. The top's
 registers are delayed to match the partition's insertion, so that skew over
 both levels stays within 80 ps. The L2 registers of the partition and the
 L3 registers of the index file are clocked within 20 ps of each other.
@@ -883,26 +883,62 @@ Clock
 
 Both levels build their clock trees by script rather than with the tree
 builder, so that the depth of every path is fixed. From ``clk`` in the
-southwest corner, BUFx24 repeaters every 100 um carry the clock to the
-partition's clock gate, an ICGx5 beside the partition's clock pin, and a
-second branch from the port feeds the top's own tree. Inside each level an
-H-tree of three levels of BUFx24, with each region halved across its longer
-side, ends in taps of up to eight loads. The loads of a tap are clock gates
-and, for registers without an enable, matching buffers. Each gate or
-matching buffer drives one or two leaf buffers (BUFx12f) within 30 um, and
-each leaf drives up to 48 registers within 50 um, so every register sits
-exactly one leaf below a gate. Gates whose registers spread are cloned, one
-copy a region. Each RAM clock pin has a leaf of its own on the nearest
-matching buffer. After the tree is built, a gate or matching buffer whose
-registers come early gets BUFx2 cells ahead of it until the mean of every
-group lies within 12 ps of the latest. The top's registers are then delayed
-at the root of its tree until their mean meets the partition's, read from
-the partition's timing views.
+southwest corner, BUFx24 repeaters carry the clock to the partition's clock
+gate, an ICGx5 beside the partition's clock pin, and a second branch from
+the port feeds the top's own tree.
+
+Inside each level, every register sits exactly one leaf buffer below a
+clock gate or, for registers without an enable, below a matching buffer.
+The registers of one gate are cut into leaves at the median across their
+longer side, in the ratio of the leaves that their estimated load needs, so
+that the leaves of a gate come out near the same load. A leaf holds at most
+40 fF by the estimate (pins and about the rectilinear Steiner length of its
+registers' box) within a half-perimeter of 25 um, and a leaf under 10 fF
+joins its nearest neighbour of the same gate if the two stay within 40 fF
+and 30 um. Leaf buffers are sized by that estimate: BUFx8 up to 12 fF,
+BUFx12f up to 26 fF and BUFx16f above, so that small and large leaves
+switch alike. A gate or matching buffer drives up to four leaves within
+30 um, and a gate whose leaves spread further is cloned, one copy a region.
+
+The plan's leaf load of 45 to 50 fF is not met, and the leaves are not of
+one load. A leaf of 45 fF needs about 60 registers of one gate within 25 um,
+and the placer spreads each gate's registers among other logic (the write
+gate of a bank drives 137 registers over 164 by 55 um). The band that the
+tree meets is therefore set by the span: leaves of 0.6 to 37.5 fF with a
+median of 15.0 fF in the partition and 1.3 to 30.5 fF with a median of
+9.5 fF at the top, and leaf slew of at most 37.5 ps at SS (runs pf-25 and
+clk-ttop2 at the clock-tree stage).
+
+Each RAM column, the RAMs whose clock pins face one channel within 12 um,
+hangs from one leaf of its own (BUFx16f for one RAM, BUFx24 for two), on the
+tap nearest to it. A RAM's clock pin takes 25 fF, so the column leaf sits a
+stage above the registers' leaves and arrives early, and it is delayed to
+the mean arrival of the registers that feed its RAMs.
+
+The gates, matching buffers and RAM leaves are the loads of a tree of
+BUFx24 cells. The loads are cut into quarters of equal count, at the median
+across the longer side and each half again, until a quarter holds at most
+48 loads, and every quarter gets a branch midway between its buffers and
+up to four taps of at most 12 loads each. Every tap therefore sits at the
+same depth and no branch drives more than four buffers. The root drives
+two halves' branches from beside the pin, and an arm of the root longer
+than 110 um gets BUFx24 repeaters at even steps. After the tree is built, a
+gate or matching buffer whose registers come early gets BUFx2 cells ahead
+of it until the mean of every group lies within 12 ps of the latest. The
+top's registers are then delayed at the root of its tree until their mean
+meets the partition's, read from the partition's timing views, 14 ps ahead
+of it for routing growth.
 
 The nets from the root to the taps, and the top's trunk, are clock nets
-routed on M6 and M7 at double width and spacing, about 6 ohm/um, and are
-estimated so at the clock-tree stage. The nets below the taps are routed
-and estimated as signal wires.
+routed on M6 and M7 at three times the width and twice the spacing, about
+6 ohm/um, and are estimated so at the clock-tree stage. The nets below the
+taps are routed on the signal layers and estimated as signal wires. The
+global router takes every net that the timer traces a clock through as a
+clock net, so a level is routed globally before its constraints are read,
+and the router then keeps the tree's own marking. A rule net on which the
+router's congestion relief dropped the rule is routed again under it, and
+the global-route stage stops if any rule net ends without the rule or off
+M6 and M7.
 
 =========================================================  =======
 Part of the insertion delay                                Budget

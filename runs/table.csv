@@ -129,3 +129,5 @@ clean d0b085d,srq_pf,cts,0.1,0.0,0.1,10.0,,,32363,4315.6,stage_repeat.rst
 clean d0b085d,srq_pf,grt,-13.1,-305.7,-13.1,5.3,0,,33210,4413.3,stage_repeat.rst
 clean d0b085d,srq_pf,route,-27.1,-292.3,-27.1,-2.0,0,0,33210,4413.3,stage_repeat.rst
 clean d0b085d,srq_pf,final,5.9,0.0,5.9,7.3,0,0,,,stage_repeat.rst
+pf-25 tree to its plan,srq_pf,cts,0.3,0.0,0.3,10.0,,,32351,4306.2,clock_tree_1_2.rst
+pf-25 tree to its plan,srq_pf,grt_unrepaired,-52.8,-1715.2,-52.8,-2.7,0,,32351,4306.2,clock_tree_1_2.rst

@@ -89,8 +89,8 @@ proc rule_net_names {} {
 
 # The stage stops when a net of the wide rule lost it, to the router's congestion relief (GRT-0273,
 # whose lines the given log holds) or otherwise, or runs off M6 and M7 for more than ten gcells
-# (about 6 um). The incremental route after repair took one tap net over three gcells of M5 beside a
-# moved load (run pf-25), which the via stack at a pin needs.
+# (about 6 um). The incremental route after repair took one tap net over more than two gcells of M5
+# (run pf-25), and a via stack at a pin can take a few.
 proc check_clock_rule {log} {
   set block [ord::get_db_block]
   set lost [regexp -all -inline -line {GRT-0273.*$} $log]

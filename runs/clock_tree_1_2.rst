@@ -1,0 +1,148 @@
+Clock tree built to its plan
+============================
+
+The tree of release 1.1 left four cases of the design review open (C9,
+C10, C12 and C13). This record covers the trials that decided the new
+structure, each a clock-tree stage (and where named a global-route stage) of
+the partition on the placement of the clean build of commit d0b085d, which
+repeats run pf-24 (``runs/stage_repeat.rst``). Figures are at SS with the
+placement estimate, the partition's registers from its own pin.
+
+Partition trials
+----------------
+
+==========  =================================================  ==============  ==========  ===========
+Trial       Structure                                          Mean / spread   Leaf loads  Branch slew
+                                                               (ps)            median fF   (ps)
+==========  =================================================  ==============  ==========  ===========
+pf-24       release 1.1: H-tree of 3 levels halved at the box  218.4 / 24.8    13.4 (pins  72.3 (C9,
+            middle, leaves up to 48 registers in 50 um                         only)       pf-23)
+clk-t1      leaves of equal load in 25 um, regions halved      241.8 / 24.7    4.2 (pins   not read
+            again where more than two taps, so that no                         only)
+            branch drives more than four taps
+clk-t2      halved at the median, one depth for all taps of    220.9 / 28.8    8.5         42.0
+            12 loads, gates of up to four leaves
+clk-t4      leaves under 10 fF joined within 40 um, leaf       239.4 / 22.6    15.2        41.6
+            buffers sized by load
+clk-t6      cut into quarters of equal count, the root         194.4 / 24.9    15.2        99.6
+            drives four quarters
+clk-t7      the root drives two halves                         208.4 / 23.7    15.2        59.8
+clk-v1      root midway between the halves, fed from the pin   259.3 / 25.2    15.0        109.9
+clk-v3      root at the pin, taps at one depth by count, ram   206.6 / 25.2    15.0        59.6
+            leaves on their nearest tap, joins within 30 um
+clk-v4      clk-v3 with a balance tolerance of 6 ps            211.7 / 25.0    15.0        59.6
+pf-25       clk-v3 with a repeater on the root's 157.5 um arm  208.1 / 22.7    15.0        39.3
+==========  =================================================  ==============  ==========  ===========
+
+In clk-t1 the refill engine's 32 tag gates crowd the east, whose regions
+went seven branch levels deep, and the balance raised every other group to
+308 ps. Halving at the median (clk-t2) keeps one depth for all taps. The
+late groups of clk-t4 are a bank's write gate and its copies, whose tap
+sat 46 um from them. The quarter tree takes a branch level out of every
+path (clk-t6, 24 ps), but the root then drove four arms of up to 190 um. A
+root fed from the pin at the centre (clk-v1) left the port's driver a
+100 um wire and read 109.9 ps at the root's input. A finer balance step
+(clk-v4) added 5 ps of insertion for no less spread.
+
+The tree's own check stops the stage on a clock pin off its leaves. On the
+database of clk-t7 it passed (4,340 register and RAM clock pins), and
+stopped on a bank RAM's clock pin moved onto a tap net and on a register
+clock pin left unconnected.
+
+Top trials
+----------
+
+On the top's placement of the same clean build, with the partition's views
+of that build (partition registers 218 ps behind its pin):
+
+==========  ============================================  ==================  ============
+Trial       Structure                                     Top registers       Branch slew
+                                                          mean / spread (ps)  (ps)
+==========  ============================================  ==================  ============
+clk-ttop    as clk-v3                                     299.2 / 27.2        81.7 (ring
+                                                                              clock tap)
+clk-ttop2   as pf-25                                      295.7 / 27.2        50.6 (trunk)
+==========  ============================================  ==================  ============
+
+In clk-ttop2 the partition's registers read 312.5 ps at SS through the
+views and the top's 295.7 ps, 14 ps ahead of them by design, and the ring
+clock's 225 um arm took two repeaters.
+
+Both levels flat
+----------------
+
+``make check-flat-clock CHECK_STAGE=6_1_cts`` and ``make check-flat-timing
+CHECK_STAGE=6_1_cts`` on the partition's clock-tree stage and the top's,
+the top built on the partition views of the clean build. Before: the clean
+build's partition with the top's tree of commit d0b085d; after: run
+pf-25's partition with trial clk-ttop2. Since the top was balanced to the
+views of the previous partition, whose registers sit 10 ps later, the
+"after" column holds the top about 10 ps late against its own partition.
+
+=================================  ====================  ====================
+Figure (ps)                        Before                After
+=================================  ====================  ====================
+Insertion and skew at SS           326.3 / 36.1          310.5 / 27.5
+Insertion and skew at TT           254.0 / 32.1          242.8 / 26.1
+Insertion and skew at FF           215.4 / 30.3          207.4 / 26.9
+Setup, func at SS                  +0.8                  +3.6
+Hold, worst mode at FF             -1.2 (shift)          +4.4 (shift)
+Queue to RAM setup at SS           +55.0                 +47.6
+L3 after L2 at SS                  -3.3                  -0.4
+=================================  ====================  ====================
+
+The release 1.1 figures at this stage were 326.2 and 34.8 ps. Both flat
+timing runs read FAIL on the L3 window of 0 to 20 ps, which the top's 14 ps
+routing allowance leaves open until routing (release 1.1 routed: 6.4 ps).
+The RAMs now arrive with the registers that feed them rather than behind
+a matching buffer, which costs the queue-to-RAM path 7.4 ps here.
+
+Global route and the clock rule
+-------------------------------
+
+With the clocks defined, the global router takes every net that the timer
+traces a clock through as a clock net, so release 1.1 routed gate and
+matching nets on M6 and M7 at single width, and it dropped the rule on the
+north-east tap net ``net11528`` of the clean build (GRT-0273) without
+stopping. The global route now runs before the constraints are read and
+keeps the tree's own marking.
+
+=========  ====================================  =========  ===================================
+Trial      Tree and global route                 Extra      Rule
+                                                 iterations
+=========  ====================================  =========  ===================================
+pf-24      release 1.1, clocks defined           54         dropped on 1 tap net, not stopped
+clk-t8b    release 1.1, tree's marking           54         dropped on ``net11528``, stage
+                                                            stopped
+clk-t7     clk-t7, tree's marking                11         kept on 24 nets
+clk-v3     clk-v3, tree's marking                52         dropped on ``net11495``, stage
+                                                            stopped
+pf-25      pf-25, rule nets routed again         about 60   dropped on 2 tap nets in the
+                                                            refill engine, routed again under
+                                                            the rule, kept on 25 nets
+=========  ====================================  =========  ===================================
+
+Widening M6 and M7 (layer adjustments of 0.10 and 0.05 against 0.15) did
+not keep the rule on ``net11495``: the overflow that the router relieves
+lies on the lower layers among the refill engine's tag gates, which the
+tap net only passes. The router drops a rule only while overflow persists,
+and by the end of its iterations the overflow is gone, so each net that
+lost its rule is routed again under it by an incremental route, and the
+stage then checks every rule net's guides.
+
+In pf-25's first global-route stage the repair's legalization moved the
+taps' loads, and with the clock layers widened for incremental routes 31
+rule nets went to M2 and M3; the check stopped the stage, and incremental
+routes keep the clock layers on M6 and M7. The stage then stopped twice
+more after the repair's incremental route, on the tap net ``net11498``
+with a guide on M5, first over more than two gcells and then, with ten
+gcells allowed, over more than ten. Why the incremental route leaves M6
+and M7 for that net was not found, so run pf-25 has no routed database and
+the partition's setup after the repair was not read. Before the repair the
+stage read -52.8 ps setup (TNS -1,715.2 ps) and -2.7 ps hold, against
+-47.7 ps (TNS -944.0 ps) and +1.5 ps with release 1.1's tree and route.
+
+Not run: detailed routing, the ECO and sign-off of either level with the
+new tree, the top's tree on the new partition's views, and a flat check on
+routed levels. The global-route estimate of the route-stage gap (a
+separate change, on release 1.1's databases) is not part of these runs.

@@ -32,6 +32,21 @@ whole by `make signoff` from a clean checkout (release 1.1, commit
 +5.3 ps, hold +5.6 and +5.1 ps) and all 19 steps pass, flat clock
 339.6 ps and 36.9 ps at SS.
 
+Work toward release 1.2 rebuilt the clock tree to its plan at both levels
+(`runs/clock_tree_1_2.rst`): leaves within about 25 um and sized by load,
+a tree of equal-count quarters with one depth for every tap and at most
+four buffers a branch, repeaters on the root's long arms, a leaf of its own
+for each RAM column on its nearest tap, a global route that keeps the
+clock rule on the tree's upper nets and stops when it cannot, and a check
+that stops the clock-tree stage on a clock pin off the tree. The partition
+of run pf-25 reads 208.1 ps and 22.7 ps at the clock-tree stage at SS
+(218.4 and 24.8 ps before), and over both levels 310.5 ps and 27.5 ps
+(326.3 and 36.1 ps before). The leaf loads are not equal (0.6 to 37.5 fF),
+and the partition's global-route stage stops on its own clock-rule check
+after the repair's incremental route, which takes one tap net onto M5. No
+level has yet been routed, signed off or built whole with the new tree, so
+release 1.1 stands as the signed-off release.
+
 Closed since release 1.0: the partition's setup and hold (its AXI pins now
 stand at an even pitch along its east edge, where 200 of them had crowded
 into 20 um and the ECO did not route), the top's hold at `scan_in[17]` and
