@@ -31,7 +31,9 @@ repair_timing -setup -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
 global_route -start_incremental
 set_placement_padding -global -left 0 -right 0
+lock_tree_cells 1
 detailed_placement
+lock_tree_cells 0
 tee -variable grt_log [list global_route -end_incremental \
   -congestion_report_file $out/reports/grt_congestion_repaired.rpt {*}$congestion]
 check_clock_rule $grt_log

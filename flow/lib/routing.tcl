@@ -36,6 +36,18 @@ proc global_route_by_marking {args} {
 # after each, and the count of nets restored is reported. The clock layers stay M6 and M7, since
 # legalization after repair moves the taps' loads and the rule's nets are then routed again (run
 # pf-25 put 31 of them on M2 and M3 with the clock layers widened).
+# The cells on the rule's nets stay where the tree put them while repair's cells are legalized, so
+# that those nets are not routed again: after the repair of run pf-25 the incremental route took one
+# tap net onto M5, whose loads legalization had moved.
+proc lock_tree_cells {locked} {
+  set block [ord::get_db_block]
+  foreach name [dict keys [rule_net_names]] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      [$iterm getInst] setPlacementStatus [expr {$locked ? "LOCKED" : "PLACED"}]
+    }
+  }
+}
+
 proc restore_tree_marking {} {
   set rule [rule_net_names]
   set restored 0
