@@ -535,12 +535,11 @@ partition's routed run pf-23 and a trial top on the previous placement.
      - partly met: the global route runs before the constraints are read
        and keeps the tree's marking, a net that lost its rule is routed
        again under it, and the stage stops on a rule net without the rule
-       or off M6 and M7 (stopped clk-t8b and clk-v3; run pf-25 keeps the
-       rule on all 25 nets after the first route). The incremental route
-       after repair takes one tap net (``net11498``) onto M5, and the stage
-       stops there, so no level has yet been routed with the new tree.
-       Widening M6 and M7 did not relieve the east, whose overflow lies on
-       the lower layers
+       or off M6 and M7 (stopped clk-t8b and clk-v3). With the tree's
+       cells locked while repair's cells are legalized, run pf-25 keeps the
+       rule on all 25 nets through the global-route stage. Widening M6 and
+       M7 did not relieve the east, whose overflow lies on the lower layers.
+       Detailed routing with the new tree is still to be read
    * - C11
      - The top is balanced to the partition at SS only. At FF the earliest
        top register is about 45 ps ahead of the latest partition register,
@@ -646,8 +645,8 @@ routed run.
        as clock nets again.
      - moderate
      - Restore the tree's marking after each and count it.
-     - fixed in the scripts: the count is written to the global-route and
-       ECO logs; no run has reached it yet
+     - fixed: the count is in the global-route and ECO logs; run pf-25's
+       global route restored none
    * - D10
      - The rule check passed a rule net without guides on M6 and M7.
      - minor

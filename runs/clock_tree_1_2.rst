@@ -136,13 +136,25 @@ rule nets went to M2 and M3; the check stopped the stage, and incremental
 routes keep the clock layers on M6 and M7. The stage then stopped twice
 more after the repair's incremental route, on the tap net ``net11498``
 with a guide on M5, first over more than two gcells and then, with ten
-gcells allowed, over more than ten. Why the incremental route leaves M6
-and M7 for that net was not found, so run pf-25 has no routed database and
-the partition's setup after the repair was not read. Before the repair the
-stage read -52.8 ps setup (TNS -1,715.2 ps) and -2.7 ps hold, against
--47.7 ps (TNS -944.0 ps) and +1.5 ps with release 1.1's tree and route.
+gcells allowed, over more than ten. Legalization of the repair's cells had
+moved the tap's loads, which made the net dirty. With the tree's cells
+locked during that legalization, the stage passes: the rule holds on all 25
+nets after the repair, and no net below the taps came back marked as a
+clock net.
 
-Not run: detailed routing, the ECO and sign-off of either level with the
-new tree, the top's tree on the new partition's views, and a flat check on
-routed levels. The global-route estimate of the route-stage gap (a
+=============================  ==========================  ====================
+Global-route stage, SS         Release 1.1 tree and route  Run pf-25
+=============================  ==========================  ====================
+Setup before repair (TNS)      -47.7 ps (-944.0)           -52.8 ps (-1,715.2)
+Setup after repair (TNS)       -13.1 ps (-305.7)           -14.1 ps (-25.9)
+Hold after repair, FF          +5.3 ps                     +2.4 ps
+Registers, mean / spread       226.2 / 29.5 ps             214.3 / 26.9 ps
+Worst leaf / branch slew                                   49.3 / 56.3 ps
+Register leaf loads                                        0.7 to 40.6 fF,
+                                                           median 15.8
+=============================  ==========================  ====================
+
+Not run: detailed routing (started at the end of the session), the ECO and
+sign-off of either level with the new tree, the top's tree on the new
+partition's views, and a flat check on routed levels. The global-route estimate of the route-stage gap (a
 separate change, on release 1.1's databases) is not part of these runs.

@@ -131,3 +131,4 @@ clean d0b085d,srq_pf,route,-27.1,-292.3,-27.1,-2.0,0,0,33210,4413.3,stage_repeat
 clean d0b085d,srq_pf,final,5.9,0.0,5.9,7.3,0,0,,,stage_repeat.rst
 pf-25 tree to its plan,srq_pf,cts,0.3,0.0,0.3,10.0,,,32351,4306.2,clock_tree_1_2.rst
 pf-25 tree to its plan,srq_pf,grt_unrepaired,-52.8,-1715.2,-52.8,-2.7,0,,32351,4306.2,clock_tree_1_2.rst
+pf-25 tree to its plan,srq_pf,grt,-14.1,-25.9,-14.1,2.4,0,,33171,4396.3,clock_tree_1_2.rst

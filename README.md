@@ -41,10 +41,10 @@ clock rule on the tree's upper nets and stops when it cannot, and a check
 that stops the clock-tree stage on a clock pin off the tree. The partition
 of run pf-25 reads 208.1 ps and 22.7 ps at the clock-tree stage at SS
 (218.4 and 24.8 ps before), and over both levels 310.5 ps and 27.5 ps
-(326.3 and 36.1 ps before). The leaf loads are not equal (0.6 to 37.5 fF),
-and the partition's global-route stage stops on its own clock-rule check
-after the repair's incremental route, which takes one tap net onto M5. No
-level has yet been routed, signed off or built whole with the new tree, so
+(326.3 and 36.1 ps before), and the partition's global-route stage keeps
+the clock rule on all its 25 nets with setup -14.1 ps (TNS -25.9 ps)
+after repair. The leaf loads are not equal (0.6 to 37.5 fF). No level has
+yet been routed in detail, signed off or built whole with the new tree, so
 release 1.1 stands as the signed-off release.
 
 Closed since release 1.0: the partition's setup and hold (its AXI pins now
