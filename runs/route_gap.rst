@@ -1,0 +1,145 @@
+Global-route estimate against the routed extraction
+===================================================
+
+Release 1.1's partition was built again from a clean build folder (run
+pf-24 repeated exactly: global route -13.1 ps, routed -27.1 ps), and the
+top's clock tree, global route and detailed route were run again from its
+placement in a scratch folder (run top-23 repeated: -24.7 and -55.5 ps).
+On each level the global-route database was timed with
+``estimate_parasitics -global_routing`` and the routed database, which has
+the same cells and placement, with ``extract_parasitics`` and the
+platform's rcx rules, both under the flow's constraints (SS for setup, FF
+for hold, 5% derate).
+
+Cause
+-----
+
+Detailed routing follows the guides. On the partition the routed length
+per layer is 0.99 to 1.00 of the guides' on M5 to M7, 1.04 on M3, 1.14 on
+M4 and 0.88 on M2, so detours do not explain the gap. The worst routed
+paths lose in wire delay instead: 15 ps more than estimated on the
+partition's ten worst paths and 17 ps on the top's fifteen worst. The clock
+cost the partition's paths 2 ps more and the top's none, and the top's
+cells took 12 ps more on their heavier loads.
+
+- Capacitance. Coupling is 60% of the extracted wire capacitance. A fit of
+  every signal net's extracted capacitance to its routed length per layer
+  gives, outside the RAM row, 0.208, 0.185, 0.222 and 0.187 fF/um on M4 to
+  M7 against the platform's 0.189, 0.172, 0.176 and 0.147. Wires over the
+  RAMs extract at 0.135 to 0.154 fF/um, so the level's mean hides the
+  excess where the logic lies. Local density spreads single nets further,
+  from 0.075 fF/um (the top's clamp channels) to 0.23 fF/um (M5 in the
+  partition's lane strip).
+- Resistance. The extraction gives each layer its rules' resistance
+  (29.7 ohm/um on M2 against the platform's 46.2) and 17.7 ohm for each
+  via, with about one M2 to M3 via per micron of M2 and M3. Summed over
+  each net, the platform's figures match the extraction within 17%.
+- The clock's wide rule. The rules hold one width a layer, so the
+  extraction gives the clock's triple-width M6 and M7 wires the default
+  resistance (an 89.5 um segment of ``net11535`` reads 1,064.6 ohm,
+  11.9 ohm/um), while the estimate divides it by three. Their capacitance
+  extracts at about 0.12 fF/um against an estimated 0.17. Each register's
+  clock arrival differed from the routed one by 4.5 ps (one standard
+  deviation) on the partition and 4.2 ps on the top.
+
+Change
+------
+
+``flow/lib/routing.tcl`` sets the fitted layer figures for the slow corner
+alone. The resistance figures include the vias, fitted on each net's
+summed resistance against its guide lengths. The fast corner keeps the
+platform's lighter figures for hold. ``flow/lib/grt.tcl`` takes the wide
+rule off the clock nets for each estimate and puts it back at once, which
+brings the clock arrivals within 2.2 ps (partition) and 2.9 ps (top) of
+the routed ones, 24 to 28 ps later in the mean.
+
+Figures
+-------
+
+The estimate on the same global-route databases, against the extraction of
+their routed databases (ps):
+
+=======  =========================  =========================  =========================
+Level    Before (WNS / TNS / hold)  After (WNS / TNS / hold)   Routed (WNS / TNS / hold)
+=======  =========================  =========================  =========================
+srq_pf   -13.1 / -305.7 / +5.3      -28.1 / -765.8 / -0.2      -27.1 / -292.3 / -2.0
+srq_top  -24.7 / -130.5 / -1.3      -44.1 / -946.9 / -0.4      -55.5 / -871.6 / -4.1
+=======  =========================  =========================  =========================
+
+Routed slack less the estimate over endpoints under 60 ps at either stage
+(mean / standard deviation; positive means the estimate is pessimistic):
+
+==========================  ===============  ===============
+Group                       Before           After
+==========================  ===============  ===============
+srq_pf lanes (103)          -8.1 / 7.7       +2.4 / 10.7
+srq_pf refill (212)         +15.5 / 13.6     +16.7 / 12.4
+srq_top index file (177)    -15.8 / 13.8     +6.8 / 10.0
+==========================  ===============  ===============
+
+================================================  ======  ======  ======
+Worst routed endpoints                            Before  After   Routed
+================================================  ======  ======  ======
+srq_pf ``g_lane[3].u_lane/queue_slot[12]``        -2.4    -3.9    -27.1
+srq_pf ``g_lane[0].u_lane/queue_slot[22]``        -7.8    -26.4   -14.4
+srq_top ``u_index/ix_gnt_status[3]``              -24.7   -44.1   -55.5
+srq_top ``u_index/c_granted[2]``                  +4.1    -10.9   -33.9
+================================================  ======  ======  ======
+
+The partition's global route and detailed route were run again with the
+change from release 1.1's clock-tree database (scratch folder, 8
+threads):
+
+==================  ===========================  ===========================
+Flow                Global route (setup / hold)  Routed (setup / hold)
+==================  ===========================  ===========================
+release 1.1         -13.1 / +5.3                 -27.1 / -2.0
+with the change     -25.1 / +3.9                 -32.2 / +0.7
+==================  ===========================  ===========================
+
+The step from global route to the routed database fell from 14.0 to
+7.1 ps of setup and from 7.3 to 3.2 ps of hold. Repair added 196 cells
+(33,406 against 33,210). The routed setup itself came out 5.1 ps worse,
+and repair stopped at -25.1 ps where the release flow reached -13.1 ps.
+Whether the heavier estimate or the router's own variation from run to run
+made that difference was not separated. An earlier trial with the layer
+figures at both corners read -17.9 ps and hold +1.5 ps at global route,
+and -34.0 ps routed with hold missed by 9.8 ps on the RAM write-data inputs,
+so the fast corner now keeps the platform's figures.
+
+Not established
+---------------
+
+A scatter of about 13 ps (one standard deviation) per endpoint remains.
+It comes from local coupling and from high-fanout nets, whose routed trees
+add vias in series (``u_index/group[3].u_group/net9108`` estimated at
+44.8 ps of wire delay and routed at 58.7 ps). No layer figure follows it,
+so the worst routed path is still not the worst estimated one. The top's
+global route and detailed route were not run with the change. No ECO,
+final stage or sign-off run was made on any database of this record. The
+top's output ports behind the clamp enable's tree read 75 to 90 ps better
+routed than estimated, because its wires in the clamp channels extract at
+half the layer figures. That pessimism was left as it stands.
+
+With the rebuilt clock tree
+---------------------------
+
+Run pf-25 (the clock tree of ``runs/clock_tree_1_2.rst``, without the
+change above) read -14.1 ps at global route after repair, on
+``bist_done``, and -22.1 ps routed, on ``g_lane[1].u_lane/queue_bank[2]``,
+so the step from global route to the routed database fell from 14.0 to
+8.0 ps of worst slack. The cause above stands: the nine endpoints that are
+among the twenty worst of both reports, all lane queue registers, lost 17
+to 23 ps (median 19.7 ps) from global route to routed, as the lane paths
+did in release 1.1. The worst slack moved less only because the worst
+estimated endpoint, an output, lost little.
+
+Decision
+--------
+
+The change is not taken into release 1.2. With it, the partition's routed
+setup came out 5.1 ps worse in the one trial made, and the ECO, which
+repairs on the extracted wires of the routed database, carries the
+closure at both levels as in release 1.1. The gap stays open: a global
+route that repairs on the fitted figures, with its routed result no worse
+than the flow's, has not been shown.
