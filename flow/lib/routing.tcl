@@ -102,7 +102,9 @@ proc rule_net_names {} {
 # The stage stops when a net of the wide rule lost it, to the router's congestion relief (GRT-0273,
 # whose lines the given log holds) or otherwise, or runs off M6 and M7 for more than ten gcells
 # (about 6 um). The incremental route after repair took one tap net over more than two gcells of M5
-# (run pf-25), and a via stack at a pin can take a few.
+# (run pf-25), and a via stack at a pin can take a few. A net whose guides span no more than ten
+# gcells in all may keep off M6 and M7: at the top the partition's gated clock runs 2.9 um from its
+# gate to the partition's pin, and the root's balance buffers abut it (run top-26).
 proc check_clock_rule {log} {
   set block [ord::get_db_block]
   set lost [regexp -all -inline -line {GRT-0273.*$} $log]
@@ -118,20 +120,34 @@ proc check_clock_rule {log} {
       continue
     }
     set upper 0
+    set gcell {}
+    set xs {}
+    set ys {}
     foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      set short [expr {min([$box dx], [$box dy])}]
+      if {$gcell eq "" || $short < $gcell} {
+        set gcell $short
+      }
       if {[[$guide getLayer] getName] in {M6 M7}} {
         incr upper
         continue
       }
-      set box [$guide getBox]
       set long [expr {max([$box dx], [$box dy])}]
-      set short [expr {min([$box dx], [$box dy])}]
       if {$long > 10 * $short} {
         lappend off "$name on [[$guide getLayer] getName]"
         break
       }
     }
-    if {$upper == 0} {
+    if {$gcell eq ""} {
+      lappend off "$name without a guide"
+      continue
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$upper == 0 && $span > 10 * $gcell} {
       lappend off "$name without a guide on M6 or M7"
     }
   }
