@@ -10,6 +10,26 @@ set ::clock_tree_built 1
 source flow/$level/eco.tcl
 source flow/lib/routing.tcl
 
+# The extraction gives the wide rule's wires the resistance of a default wire, since its rules hold
+# one width a layer, while the estimate divides it by the rule's width. Estimated with the rule, the
+# registers' clock arrivals stood 4.5 ps (one deviation) from the routed ones on release 1.1's
+# partition, and 2.0 ps without it (Global-route estimate against the routed extraction, Cause). The
+# rule is taken off for the estimate alone and put back at once.
+proc estimate_routed {} {
+  set ruled {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ruled $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  estimate_parasitics -global_routing
+  foreach {net rule} $ruled {
+    $net setNonDefaultRule $rule
+  }
+}
+
 # congestion is judged here: a run that overflows stops with its map
 set congestion [expr {[info exists allow_congestion] && $allow_congestion ? "-allow_congestion" : ""}]
 set iterations [expr {[info exists congestion_iterations] ? $congestion_iterations : 50}]
@@ -21,7 +41,7 @@ check_clock_rule $grt_log
 read_constraints
 source flow/lib/repair_constraints.tcl
 source flow/$level/clock.tcl
-estimate_parasitics -global_routing
+estimate_routed
 report_stage grt_unrepaired
 report_corners grt_unrepaired
 
@@ -42,7 +62,7 @@ check_placement -verbose
 global_connect
 check_supplies
 
-estimate_parasitics -global_routing
+estimate_routed
 report_stage grt
 report_corners grt
 
