@@ -930,15 +930,20 @@ meets the partition's, read from the partition's timing views, 14 ps ahead
 of it for routing growth.
 
 The nets from the root to the taps, and the top's trunk, are clock nets
-routed on M6 and M7 at three times the width and twice the spacing, about
-6 ohm/um, and are estimated so at the clock-tree stage. The nets below the
-taps are routed on the signal layers and estimated as signal wires. The
-global router takes every net that the timer traces a clock through as a
-clock net, so a level is routed globally before its constraints are read,
-and the router then keeps the tree's own marking. A rule net on which the
-router's congestion relief dropped the rule is routed again under it, and
-the global-route stage stops if any rule net ends without the rule or off
-M6 and M7.
+routed on M6 and M7 at three times the width and twice the spacing. The
+extraction rules hold one width a layer, so the extraction that sign-off
+reads gives these wires a default wire's resistance, about 12 ohm/um, and
+the tree is estimated and balanced at that figure at the clock-tree stage;
+the global-route estimate takes the rule off these nets for the same
+reason. The nets below the taps are routed on the signal layers and
+estimated as signal wires. The global router takes every net that the
+timer traces a clock through as a clock net, so a level is routed globally
+before its constraints are read, and the router then keeps the tree's own
+marking. A rule net on which the router's congestion relief dropped the
+rule is routed again under it, and the global-route stage stops if any
+rule net ends without the rule, runs off M6 and M7 for more than ten
+gcells, or has no guide on M6 or M7 while its guides span more than ten
+gcells.
 
 =========================================================  =======
 Part of the insertion delay                                Budget
