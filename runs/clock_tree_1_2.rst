@@ -154,7 +154,59 @@ Register leaf loads                                        0.7 to 40.6 fF,
                                                            median 15.8
 =============================  ==========================  ====================
 
-Not run: detailed routing (started at the end of the session), the ECO and
-sign-off of either level with the new tree, the top's tree on the new
-partition's views, and a flat check on routed levels. The global-route estimate of the route-stage gap (a
-separate change, on release 1.1's databases) is not part of these runs.
+Routed partition and its sign-off
+---------------------------------
+
+Run pf-25 went on through detailed routing, the ECO and the final stage
+with the flow of commit ff560b5, and ``signoff run signoff/srq_pf.toml``
+(own output folder, 3 jobs) judged its final database: SIGNOFF PASS, 29
+checks.
+
+=============================  ==========================  ====================
+Partition, SS unless named     Release 1.1 (release run)   Run pf-25
+=============================  ==========================  ====================
+Routed, before the ECO         -27.1 ps, hold -2.0 ps      -22.1 ps, hold -10.0
+Flow's final stage             +6.8 ps, hold +5.6 ps       -0.1 ps (``bist_done``),
+                                                           hold +5.6 ps
+Sign-off setup / hold          +7.0 / +5.6 ps              +0.8 / +5.6 ps
+Sign-off clock latency / skew  224.9 / 37.7 ps             217.8 / 45.5 ps
+Sign-off clock slew at TT      38.0 ps                     50.2 ps
+Rule nets routed               not checked                 25 of 25 keep the
+                                                           rule, 1,846 um on M6
+                                                           and M7, 101.6 um
+                                                           below (pin access,
+                                                           at most 13.0 um a
+                                                           net)
+=============================  ==========================  ====================
+
+Two causes came out of reading the routed database:
+
+- ``bist_done``, ``bist_fail`` and ``pf_idle`` share the index outputs'
+  budget of 12% of the cycle but were left out of the list of outputs
+  whose registers take the strong scan flop, so ``bist_done`` left from an
+  SDFHx1 (66.7 ps clock to output) and the ECO could not mend it.
+- The registers' spread grew from 26.9 ps at global route to 45.5 ps
+  routed. The late leaves (up to 248.2 ps) all hang from tap
+  ``clock_tap11498``, whose stage took 51.4 ps at global route and 66.5 ps
+  routed, and the balance buffer behind it 28.7 and 35.3 ps. The tree had
+  been balanced with its wide nets at 6 ohm/um, half of what the
+  extraction gives them (*Global-route estimate against the routed
+  extraction*, Cause), so branches with long tap nets came late once
+  routed.
+
+Both were changed for release 1.2: the three outputs join the strong
+outputs, and the tree's wide nets are estimated at 12 ohm/um at the clock
+tree stage and without the rule at global route. At the clock-tree stage
+(scratch folder, from pf-25's placement) that gives 220.7 ps mean and
+23.2 ps of spread at SS (208.1 and 22.7 ps before, the delay estimated
+higher), setup +2.5 ps, and a worst branch slew of 48.7 ps.
+
+The top's global-route stage on pf-25's views (run top-26) stopped on its
+own rule check: the partition's gated clock (2.9 um from its gate to the
+partition's pin) and two nets between the root's abutting balance buffers
+had no guide on M6 or M7, which no net that short needs. The check now
+asks for an M6 or M7 guide only where a net's guides span more than ten
+gcells; it still stops on the partition's longest tap net with its M6 and
+M7 guides removed. Run top-26's global route then kept the rule on all 69
+of its nets, setup -6.5 ps and hold +2.8 ps after repair (release 1.1:
+-24.7 ps and -1.3 ps).

@@ -132,3 +132,7 @@ clean d0b085d,srq_pf,final,5.9,0.0,5.9,7.3,0,0,,,stage_repeat.rst
 pf-25 tree to its plan,srq_pf,cts,0.3,0.0,0.3,10.0,,,32351,4306.2,clock_tree_1_2.rst
 pf-25 tree to its plan,srq_pf,grt_unrepaired,-52.8,-1715.2,-52.8,-2.7,0,,32351,4306.2,clock_tree_1_2.rst
 pf-25 tree to its plan,srq_pf,grt,-14.1,-25.9,-14.1,2.4,0,,33171,4396.3,clock_tree_1_2.rst
+pf-25 tree to its plan,srq_pf,route,-22.1,-423.7,-22.1,-10.0,0,0,33171,4396.3,clock_tree_1_2.rst
+pf-25 tree to its plan,srq_pf,final,-0.1,-0.1,-0.1,5.6,0,0,,,clock_tree_1_2.rst
+top-26 on pf-25 views,srq_top,cts,1.2,0.0,1.2,5.1,,,44980,5958.6,clock_tree_1_2.rst
+top-26 on pf-25 views,srq_top,grt,-6.5,-47.6,-6.5,2.8,0,,45168,5983.0,clock_tree_1_2.rst
