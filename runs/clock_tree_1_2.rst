@@ -210,3 +210,29 @@ gcells; it still stops on the partition's longest tap net with its M6 and
 M7 guides removed. Run top-26's global route then kept the rule on all 69
 of its nets, setup -6.5 ps and hold +2.8 ps after repair (release 1.1:
 -24.7 ps and -1.3 ps).
+
+Estimates as extracted, and the tap span
+----------------------------------------
+
+The release build (commit a2cb254) estimates the tree's wide nets at
+12 ohm/um and takes the rule off for the global-route estimate. Its
+partition's global-route stage read setup -30.2 ps (TNS -350.5) and hold
+-3.5 ps after repair, 232.1 ps mean and 35.9 ps of spread at SS, and a
+worst branch slew of 87.2 ps at ``clock_tap11498/A``; routed, before the
+ECO, -32.1 ps and hold -0.6 ps. The step from global route to the routed
+database fell to 1.9 ps of setup (14.0 ps in release 1.1, 8.0 ps in run
+pf-25), so the estimate now reads the tree as the extraction does, and
+the skew that pf-25 met only once routed shows at global route.
+
+The late branch is a matter of span. At the clock-tree stage the taps and
+branches of the lane strip reach far: ``clock_tap11498`` drives 7 loads
+over a half-perimeter of 163 um (farthest 92.6 um), ``clock_branch11497``
+and ``clock_branch11502`` 149 and 137 um, because the quarters are cut by
+count and the lanes' gates spread along the north edge. A trial in a
+scratch folder from pf-25's placement cut taps to a half-perimeter of
+60 um, with a branch over every four taps where a quarter then has more:
+at the clock-tree stage 223.3 ps mean and 29.2 ps of spread (220.7 and
+23.2 ps without), and at global route setup -0.5 ps and hold +2.5 ps, but
+a spread of 46.7 ps and a worst branch slew of 107.3 ps, because the long
+reaches moved to the branches above the taps (``clock_branch11501`` over
+166 um). Repeaters on long branch arms, as on the root's, were not tried.
