@@ -114,9 +114,12 @@ if {!$eco_new_global_route} {
   split_slow_leaves $leaf_slew_limit_ps
 
   # The new route after repair moved setup by up to 12 ps and slew by up to 30 ps (run pf-18), so
-  # the repair here keeps margins for both.
+  # the repair here keeps margins for both. Repeaters for wire length are left out, as in the second
+  # round: sized on wire-load figures, since their nets have no route yet, the BUFx2 and BUFx3 cells
+  # that they put on lane 0's queue paths took 61 to 67 ps each once routed, and those paths fell
+  # from -3.4 ps at repair to -113.0 ps after the route (release 1.2 build; -68.6 ps in run pf-25).
   set_max_transition 270 [current_design]
-  repair_design -max_wire_length $max_wire_um
+  repair_design
   repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 8
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 
