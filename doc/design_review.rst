@@ -522,7 +522,11 @@ partition's routed run pf-23 and a trial top on the previous placement.
        joins a neighbour) and the worst branch slew is 39.3 ps at SS (run
        pf-25 at the clock-tree stage). Leaf loads are not equal: 0.6 to
        37.5 fF, median 15.0 fF, since the placer spreads each gate's
-       registers; three structures missed (``runs/clock_tree_1_2.rst``)
+       registers; three structures missed (``runs/clock_tree_1_2.rst``).
+       Routed, the partition's register clock slew is 49.4 ps at TT and
+       its skew 39.3 ps at SS (release 1.2 build, ``signoff``), against
+       23.2 ps estimated at the clock-tree stage: taps and branches of the
+       lane strip reach up to 163 and 166 um (R2)
    * - C10
      - The global router treats every net of the clock network as a clock
        net, so gate and leaf nets also route on M6 and M7 at single width,
@@ -539,7 +543,10 @@ partition's routed run pf-23 and a trial top on the previous placement.
        cells locked while repair's cells are legalized, run pf-25 keeps the
        rule on all 25 nets through the global-route stage. Widening M6 and
        M7 did not relieve the east, whose overflow lies on the lower layers.
-       Detailed routing with the new tree is still to be read
+       Routed, all 25 of pf-25's rule nets keep the rule, with 1,846 um on
+       M6 and M7 and 101.6 um below for pin access (at most 13.0 um a net),
+       and the release 1.2 build's top keeps it on all 69 nets through
+       global route. The east's room stays as it is
    * - C11
      - The top is balanced to the partition at SS only. At FF the earliest
        top register is about 45 ps ahead of the latest partition register,
@@ -623,8 +630,9 @@ routed run.
        target leaves out the registers that capture the RAM read.
      - moderate
      - A two-sided correction, aimed at the capture side too.
-     - open: queue-to-RAM and RAM-to-crossbar flat setup to be read on
-       the routed levels
+     - open: queue-to-RAM and RAM-to-crossbar flat setup not yet read on
+       routed levels with the new tree (the release 1.2 build did not reach
+       the flat checks)
    * - D6
      - Leaf loads are not equal, and joined leaves reached 39.4 um.
      - moderate
@@ -665,6 +673,57 @@ routed run.
      - minor
      - Number the splits.
      - fixed
+
+Cases R1 to R4 came up in the routed runs of the rebuilt tree (run pf-25,
+the top's trial top-26 and the release 1.2 build; ``runs/clock_tree_1_2.rst``
+and ``runs/release_1_2_build.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - R1
+     - The rule check stopped the top's global route on the partition's
+       gated clock (2.9 um) and two nets between the root's abutting
+       balance buffers, which need no guide on M6 or M7.
+     - serious
+     - Ask for an M6 or M7 guide only where a net's guides span more than
+       ten gcells.
+     - fixed (commit 7d62177); still stops on the partition's longest tap
+       net with its M6 and M7 guides removed
+   * - R2
+     - The tree was balanced with its wide nets at 6 ohm/um, half of what
+       the extraction gives them, so branches with long tap nets came late
+       once routed: run pf-25's spread grew from 26.9 ps at global route
+       to 45.5 ps routed.
+     - serious
+     - Estimate the wide nets as extracted at the clock-tree stage and at
+       global route; shorten the long tap and branch nets.
+     - partly fixed: with the estimate as extracted (commit a2cb254) the
+       routed spread is 39.3 ps and global route reads it (35.9 ps). A
+       tap span of 60 um, and repeaters on branch arms over 70 um, cut the
+       spread at global route to 26.0 ps but raised the mean by 15.6 ps
+       (trials, not taken); open
+   * - R3
+     - ``bist_done``, ``bist_fail`` and ``pf_idle`` share the index
+       outputs' 12% budget but kept an SDFHx1 register (run pf-25:
+       ``bist_done`` at -0.1 ps in the flow).
+     - moderate
+     - The strong scan flop for them too.
+     - fixed (commit a1ceeb7)
+   * - R4
+     - The ECO's first round put wire-length repeaters sized on wire-load
+       figures on lane 0's queue paths: -3.4 ps at repair, -113.0 ps routed
+       (-68.6 ps in run pf-25); the second round mended most of it.
+     - serious
+     - Leave that repair out of the first round, as of the second.
+     - fixed (commit 076629d): -4.5 ps routed after the first round, on
+       the release 1.2 build's routed partition; not yet in a whole build
 
 Surviving mutants
 -----------------
