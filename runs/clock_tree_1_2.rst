@@ -235,4 +235,11 @@ at the clock-tree stage 223.3 ps mean and 29.2 ps of spread (220.7 and
 23.2 ps without), and at global route setup -0.5 ps and hold +2.5 ps, but
 a spread of 46.7 ps and a worst branch slew of 107.3 ps, because the long
 reaches moved to the branches above the taps (``clock_branch11501`` over
-166 um). Repeaters on long branch arms, as on the root's, were not tried.
+166 um). A second trial added BUFx24 repeaters on every branch or tap arm
+over 70 um (three arms in the partition, 70 to 77 um): at the clock-tree
+stage 237.8 ps mean and 21.4 ps of spread, and at global route 247.7 ps
+mean, 26.0 ps of spread, a worst branch slew of 53.5 ps and setup -33.2 ps
+after repair (232.1 ps, 35.9 ps, 87.2 ps and -30.2 ps in the release
+build). The skew falls by a third but the insertion rises by about a
+stage, which the flat insertion (339.6 ps in release 1.1, 350 ps limit)
+cannot spare without a shorter trunk; neither trial is taken.
