@@ -13,13 +13,20 @@ ring frame are specified in *Carnallite-SRQ interface*, and the design in
 *Carnallite-SRQ specification*. This manual gives what the chip's top
 level needs to place, connect, power, time and test the block.
 
-Both levels read SIGNOFF PASS on runs pf-24 and top-23, built by ``make
-handoff`` with commit baef732 in the working build folder, and the
-project's checks over both levels pass on them. Measured figures come
-from those runs unless another run is named. Release 1.0 is the last run
-from a clean checkout (``make signoff`` of commit 7f68cfb), whose misses are
-listed in its run record. Runs pf-22 and top-20 are the routed partition and
-top of RTL commit ddcc299.
+The current release is release 1.1, commit 2185ff9: ``make signoff``
+from a clean checkout beside the locked limits built both levels, both
+read SIGNOFF PASS, and every project check passed (19 steps, run record
+*Release run 1.1*). Runs pf-24 and top-23 were built with the same scripts
+(commit baef732) by ``make handoff`` in the working build folder, also
+signed off at both levels, and measured figures in this manual come from
+those runs unless the release run or another run is named. The release
+run's own figures are: setup +7.0 ps and hold +5.6 ps in the partition,
+setup +5.3 ps and hold +5.1 ps at the top, and flat clock insertion
+339.6 ps with 36.9 ps of skew at SS. Release 1.0 (``make signoff`` of
+commit 7f68cfb) is the earlier release, whose misses are listed in its run
+record. A build toward release 1.2 with a rebuilt clock tree (commit
+a2cb254) signed off its partition but did not reach the top's sign-off;
+it is not a release, and the clock section below gives release 1.1's tree.
 
 Hand-off views
 --------------
@@ -195,6 +202,25 @@ enter on the south edge about 12 um from the southwest corner. Both run at
 hold. The top's tree runs from the ``clk`` pin to the partition's clock
 gate and the top's registers, and the partition's tree from its own clock
 pin, so the partition's registers sit behind both.
+
+Release 1.1's trees are built by script. BUFx24 repeaters about every
+100 um carry ``clk`` to the partition's clock gate (ICGx5) beside its pin.
+In each level an H-tree of three levels of BUFx24 ends in taps of up to
+eight loads, which are clock gates and, for registers without an enable,
+matching buffers; each of those drives one or two BUFx12f leaves within
+30 um, and a leaf up to 48 registers within 50 um, so every register sits
+one leaf below a gate. Each RAM clock pin has a leaf of its own. BUFx2
+cells ahead of early gates bring every group's mean within 12 ps of the
+latest, and the top's registers are delayed at its root to the
+partition's mean. The nets from the root to the taps and the top's trunk
+are routed on M6 and M7 under a double-width, double-spacing rule; the
+nets below the taps are routed as signal nets. Release 1.1's run measured
+339.6 ps of insertion and 36.9 ps of skew over both levels at SS (326.2
+and 34.8 ps at the clock-tree stage); the table gives runs pf-24 and
+top-23, built with the same scripts. Leaf loads were not recorded for
+release 1.1 (0.5 to 30 fF by design review case C9). The rebuilt tree of
+release 1.2 is described in *Carnallite-SRQ specification*, *Clock*, and
+is not yet released.
 
 =====================================================  ===============  =====================================
 Figure                                                 Limit            As built
