@@ -213,7 +213,8 @@ one leaf below a gate. Each RAM clock pin has a leaf of its own. BUFx2
 cells ahead of early gates bring every group's mean within 12 ps of the
 latest, and the top's registers are delayed at its root to the
 partition's mean. The nets from the root to the taps and the top's trunk
-are routed on M6 and M7 under a double-width, double-spacing rule; the
+are routed on M6 and M7 at three times the width and twice the spacing
+(0.096 and 0.064 um); the
 nets below the taps are routed as signal nets. Release 1.1's run measured
 339.6 ps of insertion and 36.9 ps of skew over both levels at SS (326.2
 and 34.8 ps at the clock-tree stage); the table gives runs pf-24 and
