@@ -723,7 +723,8 @@ and ``runs/release_1_2_build.rst``).
      - serious
      - Leave that repair out of the first round, as of the second.
      - fixed (commit 076629d): -4.5 ps routed after the first round, on
-       the release 1.2 build's routed partition; not yet in a whole build
+       the release 1.2 build's routed partition, and -4.5 ps at the flow's
+       final stage against -9.7 ps; not yet in a whole build
 
 Surviving mutants
 -----------------

@@ -48,7 +48,9 @@ but not the output above. Commit 076629d leaves that repair out of the
 first round, as it already was out of the second. Run from this build's
 routed partition in a scratch folder, the first round then ended at
 -4.5 ps routed (against -113.0 ps), with 337 cells new or resized against
-378.
+378, and the flow's final stage read setup -4.5 ps on the same output
+(-9.7 ps in the build), hold +6.4 ps (+5.1 ps), and 216.1 ps mean and
+34.1 ps of spread at SS (217.0 and 39.3 ps), the next output at +7.9 ps.
 
 Top
 ---
