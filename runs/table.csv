@@ -136,3 +136,12 @@ pf-25 tree to its plan,srq_pf,route,-22.1,-423.7,-22.1,-10.0,0,0,33171,4396.3,cl
 pf-25 tree to its plan,srq_pf,final,-0.1,-0.1,-0.1,5.6,0,0,,,clock_tree_1_2.rst
 top-26 on pf-25 views,srq_top,cts,1.2,0.0,1.2,5.1,,,44980,5958.6,clock_tree_1_2.rst
 top-26 on pf-25 views,srq_top,grt,-6.5,-47.6,-6.5,2.8,0,,45168,5983.0,clock_tree_1_2.rst
+release 1.2 build a2cb254,srq_pf,cts,2.5,0.0,2.5,10.0,,,32568,4322.3,release_1_2_build.rst
+release 1.2 build a2cb254,srq_pf,grt,-30.2,-350.5,-30.2,-3.5,0,,33289,4403.4,release_1_2_build.rst
+release 1.2 build a2cb254,srq_pf,route,-32.1,-390.6,-32.1,-0.6,0,0,33289,4403.4,release_1_2_build.rst
+release 1.2 build a2cb254,srq_pf,final,-9.7,-9.7,-9.7,5.1,0,0,,,release_1_2_build.rst
+eco trial 076629d on release 1.2 build,srq_pf,final,-4.5,-4.5,-4.5,6.4,0,0,,,release_1_2_build.rst
+release 1.2 build a2cb254,srq_top,cts,0.7,0.0,0.7,5.0,,,45148,5971.1,release_1_2_build.rst
+release 1.2 build a2cb254,srq_top,grt,-8.0,-19.8,-8.0,1.7,0,,45354,5997.1,release_1_2_build.rst
+arm repeater trial,srq_pf,cts,0.7,0.0,0.7,10.0,,,32900,4352.2,clock_tree_1_2.rst
+arm repeater trial,srq_pf,grt,-33.2,-741.7,-33.2,3.5,0,,33612,4437.3,clock_tree_1_2.rst
