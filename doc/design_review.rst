@@ -723,8 +723,9 @@ and ``runs/release_1_2_build.rst``).
      - serious
      - Leave that repair out of the first round, as of the second.
      - fixed (commit 076629d): -4.5 ps routed after the first round, on
-       the release 1.2 build's routed partition, and -4.5 ps at the flow's
-       final stage against -9.7 ps; not yet in a whole build
+       the release 1.2 build's routed partition, -4.5 ps at the flow's
+       final stage against -9.7 ps, and setup +9.1 ps, hold +7.9 ps in
+       ``signoff`` (against +4.8 and +5.6 ps); not yet in a whole build
 
 Surviving mutants
 -----------------

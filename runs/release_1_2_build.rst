@@ -51,6 +51,12 @@ routed partition in a scratch folder, the first round then ended at
 378, and the flow's final stage read setup -4.5 ps on the same output
 (-9.7 ps in the build), hold +6.4 ps (+5.1 ps), and 216.1 ps mean and
 34.1 ps of spread at SS (217.0 and 39.3 ps), the next output at +7.9 ps.
+``signoff run signoff/srq_pf.toml`` (own output folder, no --record) on
+that partition: setup +9.1 ps, hold +7.9 ps, skew 34.1 ps at SS, slew
+47.3 ps at TT, port skew 17.3 ps; every check passed but ``record``, whose
+wire length (378,660 um) lies more than 2% from the figure that release
+1.1 recorded (388,500 um), so its verdict reads FAIL until a release run
+records its own figures.
 
 Top
 ---
@@ -63,10 +69,16 @@ Stage              Setup (TNS)      Hold             Clock at SS, top registers
 =================  ===============  ===============  ===========================
 Clock tree         +0.7 (0.0)       +5.0             313.0 / 325.0; 342.3
 Global route       -8.0 (-19.8)     +1.7             325.0 / 337.4; 342.7
+Routed, ECO input  -75.7 (-1,385.9) +1.0
 =================  ===============  ===============  ===========================
 
 Release 1.1's top read -24.7 ps (TNS -130.5) and hold -1.3 ps at global
-route. The global route kept the rule on all 69 of the top's nets (one
+route and -55.5 ps routed. The top's step from global route to the routed
+database grew from 30.8 ps to 67.7 ps: the worst routed paths run from the
+doorbell registers to ``u_index/ix_gnt_status[6]``, ``[9]`` and ``[10]``
+through weak drivers on heavy nets (an INVx1 on 11.6 fF at 130 ps of slew,
+a NAND2x1 at 144 ps), which the global-route estimate did not show; they
+were not analysed further. The global route kept the rule on all 69 of the top's nets (one
 routed again after GRT-0273). The partition's pin is reached at 113.2 ps
 by the estimate, and the latest partition register at 342.7 ps, against
 339.6 ps flat insertion in release 1.1.

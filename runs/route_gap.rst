@@ -157,6 +157,13 @@ routed tree has, so it starts from a worse figure (-30.2 ps) and ends the
 routed database no better than before (-32.1 ps). The layer figures were
 not taken, for the reason below.
 
+The top of the same build did not follow: -8.0 ps at global route and
+-75.7 ps routed, a step of 67.7 ps against 30.8 ps in release 1.1. Its
+worst routed paths, from the doorbell registers to the index file's grant
+status, run through weak drivers on heavy nets that the estimate did not
+show (``runs/release_1_2_build.rst``). The top's step is therefore open,
+and larger than before.
+
 Decision
 --------
 

@@ -145,3 +145,4 @@ release 1.2 build a2cb254,srq_top,cts,0.7,0.0,0.7,5.0,,,45148,5971.1,release_1_2
 release 1.2 build a2cb254,srq_top,grt,-8.0,-19.8,-8.0,1.7,0,,45354,5997.1,release_1_2_build.rst
 arm repeater trial,srq_pf,cts,0.7,0.0,0.7,10.0,,,32900,4352.2,clock_tree_1_2.rst
 arm repeater trial,srq_pf,grt,-33.2,-741.7,-33.2,3.5,0,,33612,4437.3,clock_tree_1_2.rst
+release 1.2 build a2cb254,srq_top,route,-75.7,-1385.9,-75.7,1.0,0,0,45354,5997.1,release_1_2_build.rst
