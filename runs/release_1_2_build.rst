@@ -6,8 +6,8 @@ empty build folder at 8 OpenROAD threads, started at 02:19 UTC on 23
 December 2026. The clone lay in a scratch folder with no locked limits
 beside it, so ``signoff``'s lock check read not applicable: this build is
 not a release run, and release 1.1 (commit 2185ff9) stays the signed-off
-release. The build was stopped when the session landed, at the stage named
-under Top below. Two earlier starts were stopped on purpose: one of commit
+release. The build was stopped in the top's ECO stage, the last stage
+named under Top below. Two earlier starts were stopped on purpose: one of commit
 a1ceeb7, when the top's global route on run pf-25's views stopped on its
 own rule check (fixed in 7d62177), and one of 7d62177, once run pf-25
 showed the tree balanced on half its wires' resistance (fixed in
@@ -86,7 +86,7 @@ by the estimate, and the latest partition register at 342.7 ps, against
 Not run
 -------
 
-The build did not reach the top's ECO, final stage, views, hand-off and
-sign-off, or the project's checks over both levels, before the session
-landed. A release run of the next commit must run from a clone beside the
+The build was stopped before the top's ECO ended, so the top's final
+stage, views, hand-off and sign-off and the project's checks over both
+levels were not run. A release run of the next commit must run from a clone beside the
 locked limits.

@@ -43,14 +43,14 @@ beside the locked limits, so not a release; `runs/release_1_2_build.rst`)
 signed off its partition: SIGNOFF PASS with setup +4.8 ps, hold +5.6 ps,
 clock latency 217.0 ps and skew 39.3 ps at SS. Its top read setup
 -8.0 ps and hold +1.7 ps at global route (-24.7 and -1.3 ps in release
-1.1) and -75.7 ps routed, and was in its ECO when the session landed; the
+1.1) and -75.7 ps routed, and the build was stopped in the top's ECO; the
 top's sign-off and the checks over both levels were not run. With the
 ECO's first round changed (commit 076629d), the same routed partition
-signs off at setup +9.1 ps, hold +7.9 ps and skew 34.1 ps (`signoff`'s
-record check aside, which compares with release 1.1's wire length). Open
-for release 1.2: the top's step from global route to routed (67.7 ps,
-30.8 ps in release 1.1), the partition's routed
-clock skew (39.3 ps, against 23.2 ps estimated at the clock-tree stage,
+reads setup +9.1 ps, hold +7.9 ps and skew 34.1 ps in `signoff`, which
+passes every check but `record` (its wire length lies more than 2% from
+release 1.1's recorded figure). Open for release 1.2: the top's step from
+global route to routed (67.7 ps, 30.8 ps in release 1.1), the partition's
+routed clock skew (39.3 ps, against 23.2 ps estimated at the clock-tree stage,
 from tap and branch nets that reach up to 166 um), the flat insertion
 (342.7 ps by the top's estimate, against 339.6 ps in release 1.1), unequal
 leaf loads (C9), and a release run of the commit after 076629d, which
