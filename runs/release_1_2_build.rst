@@ -78,7 +78,10 @@ database grew from 30.8 ps to 67.7 ps: the worst routed paths run from the
 doorbell registers to ``u_index/ix_gnt_status[6]``, ``[9]`` and ``[10]``
 through weak drivers on heavy nets (an INVx1 on 11.6 fF at 130 ps of slew,
 a NAND2x1 at 144 ps), which the global-route estimate did not show; they
-were not analysed further. The global route kept the rule on all 69 of the top's nets (one
+were not analysed further. In the ECO's first round the repair reached
++15.0 ps on the extracted wires by resizing 212 cells and adding 19
+buffers, with 41 hold buffers; the build was stopped in that round's
+detailed route. The global route kept the rule on all 69 of the top's nets (one
 routed again after GRT-0273). The partition's pin is reached at 113.2 ps
 by the estimate, and the latest partition register at 342.7 ps, against
 339.6 ps flat insertion in release 1.1.
