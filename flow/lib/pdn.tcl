@@ -1,5 +1,6 @@
 source flow/lib/open.tcl
 source flow/lib/checks.tcl
+source flow/lib/rails.tcl
 read_db $out/2_floorplan.odb
 read_constraints
 
@@ -60,5 +61,11 @@ foreach net [concat $supply [dict values $block_supplies] VSS] {
   check_power_grid -net $net
 }
 check_supplies
+
+# A rail that runs more than three strap pitches (16.2 um) without a via, an end counting twice,
+# gives its rows' cells the drop of a long M2 wire (flow/lib/rails.tcl). Beside a ram's halo a rail
+# ends up to 5.5 um after its last via, 11 um counted twice, and stays open.
+file mkdir $out/reports
+block_unfed_rails [list $supply VSS] 16.2 $out/reports/unfed_rails.txt
 
 write_db $out/3_pdn.odb
