@@ -759,10 +759,13 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
      - The third release run's top read 1.640% of static drop on VSS at
        the partition's clock gate, against 1.6%, where release 1.1 passed.
      - serious
-     - Find how far the strap clearance's moves of clock cells raise the
-       drop, and keep the gate in place (P5).
-     - open: the gate is kept in place from commit 7157bc3, not yet in a
-       whole build
+     - The drop was the row's, not the gate's (3.3 uW): the row at y
+       50.49 um shares a VSS rail with the blocked row under the
+       partition's halo, and pdngen ends the straps before it, so the rail
+       had no via over 248 um and every cell of the row read 10 to 11.5 mV
+       (3.7 mV off it). The power-grid stage now blocks the rows beside any
+       rail stretch of more than 16.2 um without a via (commit 7ef20f6).
+     - open until the fourth release run, the fix's first whole build
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

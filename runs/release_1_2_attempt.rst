@@ -205,13 +205,31 @@ read SIGNOFF FAIL: 28 checks passed and ``ir`` failed::
 Setup +7.6 ps and hold +3.1 ps, clock latency 316.3 ps and skew 33.8 ps
 at SS, clock slew 45.1 ps at TT, port skew 14.5 ps, 33.2 mW, 358,950 um of
 wire, mutants 30 of 30 with the control bar at 17 of 20, and routing,
-DRC, LVS and equivalence passed. The gate stood at (130.90, 50.49) from
-the clock-tree stage on, about 1.6 um above the place that the top's clock
-script gives it (3 um below the partition's clock pin), and 0.65 um from
-an M7 strap pair. Whether the strap clearance moved it, or how far the
-moved clock cells raise the drop, was not established; release 1.1's top
-passed the same limit, and its figure was not recorded. At commit dc53eb2 the clearance could move that gate (design review,
-P5); commit 7157bc3 leaves it in place.
+DRC, LVS and equivalence passed.
+
+Cause of the miss, read from the sign-off's own voltage map of VSS and
+the top's databases of this run. The drop is not the gate's: its power
+is 3.3 uW. Every cell of the row at y 50.49 um read 10 to 11.5 mV, rising
+from both ends of the row to its middle, while the worst point off that
+row read 3.7 mV (0.53%). The row's VSS rail at y 50.76 um lies 0.03 um
+below the partition's halo; pdngen ends the M5 straps over the partition's
+columns at y 50.24 um (VSS) and 50.51 um (VDD), so that rail has no via
+between x 6.4 and 254.8 um and is fed only at its two ends. The floorplan
+already takes no cells in the row that reaches into the halo (release
+1.0), but the row below it shares the unfed rail and held about 110 cells
+here, among them the partition's gate, which stood at (130.90, 50.49)
+from the clock-tree stage on, about 1.6 um above the place that the top's
+clock script gives it. Release 1.1's top passed the same limit with the
+same floorplan; its figure was not recorded.
+
+Fix (commit 7ef20f6): after pdngen, the power-grid stage finds each M2
+rail stretch of more than three strap pitches (16.2 um) without a via to
+M3, a rail's end counting twice, and blocks the rows on both sides over
+its length (``reports/unfed_rails.txt``). On this run's floorplan
+database it finds this one stretch of the top's VSS rail and none on the
+partition; the stretches beside the context RAM's halo, whose rails end
+5.5 um after their last via, stay open to cells. The fourth release run
+is its first whole build.
 
 The steps after the top's sign-off that had ended when this record was
 written passed: the flat clock at the clock-tree stage, floorplan, scan,
@@ -222,6 +240,6 @@ the L2 registers at SS (0 to 20). ``make check-flat-clock`` on the final
 databases: insertion 333.5 ps and skew 37.2 ps at SS (release 1.1: 339.6
 and 36.9 ps), 266.0 and 34.1 ps at TT, 233.1 and 37.3 ps at FF, so the
 skew at SS is 0.3 ps worse than release 1.1's. ``make check-area``: 53.0%
-flat utilization, SLVT 23.1% of 78,672 cells. The RAM power, summed IR,
-hand-off read-back and picture steps were still running, and their
-results are not recorded here. Release 1.2 is not released.
+flat utilization, SLVT 23.1% of 78,672 cells. The RAM power step started at
+18:00 UTC and was stopped with the session, so the RAM power, summed IR,
+hand-off read-back and picture steps of this run have no result. Release 1.2 is not released.

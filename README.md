@@ -53,12 +53,12 @@ reads 1.640% against 1.6%, at the partition's clock gate
 +7.6 ps, hold +3.1 ps, clock skew 33.8 ps at SS and the clock rule kept on
 all 69 of its nets, and the top stepped 28.2 ps from global route to the
 routed database against 67.7 ps before. Release 1.2 is therefore not
-released, and release 1.1 stays the signed-off release. The drop's cause
-was not established; the strap clearance moves clock cells away from the
-straps, and at commit dc53eb2 it could move that gate (design review, P5).
-Changes after the run (commit 7157bc3, from a review of the clearance)
-leave the gate in place and are tested on the first global route of both
-levels only.
+released, and release 1.1 stays the signed-off release. The drop was the
+row's, not the gate's: the row under the partition's halo shared a VSS
+rail that pdngen left without a via over 248 um, and the worst point off
+that row read 0.53%. The power-grid stage now keeps cells off rows beside
+such a rail (commit 7ef20f6). That fix and the changes from a review of
+the clearance (commit 7157bc3) are in the fourth release run.
 
 Release 1.0 (commit 7f68cfb, `runs/release_1_0.rst`) was built whole by
 `make signoff` from a clean checkout and carries the misses listed in its
