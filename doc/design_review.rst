@@ -808,8 +808,12 @@ only and are not in the third release run.
      - The ECO's incremental routes are not checked for drops, and the
        router keeps the rule in the database, so only the log shows one.
      - moderate
-     - Capture those routes' logs and check them.
-     - open
+     - Check the routed result instead of the logs: ``make
+       check-clock-rule`` reads each final database for every listed
+       net's rule, its wire widths and its M6 and M7 wire, and fails on
+       three planted faults (``check-clock-rule-fault``).
+     - fixed (check after commit 7ef20f6): both levels of the third
+       release run pass, 25 and 69 nets
    * - P5
      - The top's gate beside the partition's clock pin could move up to
        8 um, which the specification and the ten-gcell exemption of R1 do

@@ -54,7 +54,7 @@ step "srq_pf signoff" pf_signoff_wait
 step "srq_top signoff" level_signoff srq_top
 step "check-flat-clock at the clock-tree stage" make check-flat-clock CHECK_STAGE=6_1_cts
 for target in check-floorplan check-scan check-reset check-power-down check-bist \
-    check-flat-timing check-flat-clock check-area check-ram-power check-ir-sum ir-maps \
+    check-flat-timing check-flat-clock check-area check-clock-rule check-ram-power check-ir-sum ir-maps \
     handoff-readback layout-picture; do
     step "$target" make "$target"
 done

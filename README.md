@@ -153,6 +153,7 @@ the check fails on a fault that it plants in a copy.
 | `make check-flat-timing` | setup and hold over both levels in `sta`, every mode at SS and FF, with the grant paths and the L2 and L3 clock arrivals |
 | `make check-flat-clock` | clock insertion and skew over both levels at every corner; `CHECK_STAGE=6_1_cts` judges the trees at the clock-tree stage |
 | `make check-area` | flat utilization and the SLVT share of cells |
+| `make check-clock-rule` | the clock rule on both final databases: every net that the clock-tree stage put under it keeps it, no wire below its width, nets over ten gcells on M6 or M7 |
 | `make power-sources` | the bump sources of the top (`signoff/srq_top.bumps.toml`, generated) |
 | `make ir-maps`, `make check-ram-power` | IR maps of each rail from `signoff`'s voltage files, and RAM power against R8 |
 | `make check-ir-sum` | the two levels' drops of each rail added, at 1.25 times the peak workload, against 3% |
