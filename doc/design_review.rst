@@ -832,8 +832,12 @@ only and are not in the third release run.
      - The free-site search sees rows and cells but no placement blockage
        or halo.
      - moderate
-     - Model blockages and halos.
-     - open: ``check_placement`` passes after the moves
+     - Model blockages and halos. This became serious with the rows
+       blocked beside an unfed rail (G3): they are empty, so a cell under
+       the M6 pair just below them would have been moved into them.
+     - fixed (commit after 7ef20f6): full blockages and halos count as
+       occupied; on the top's power-grid database a site in the blocked
+       row at y 50.49 um read free before and occupied after
    * - P8
      - The specification and case C10 still described the reroute.
      - moderate

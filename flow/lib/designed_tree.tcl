@@ -844,6 +844,30 @@ proc row_occupancy {} {
       lappend row_spans($y) [list [$box xMin] [$box xMax] $inst]
     }
   }
+  # Full placement blockages, such as the rows beside an unfed rail, and macros' halos take no cell
+  # either (design review, P7).
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    foreach y [array names row_extent] {
+      if {$y < $y1 && $y + $height > $y0} {
+        lappend row_spans($y) [list $x0 $x1 keepout]
+      }
+    }
+  }
 }
 
 # whether a cell of the given width fits at x on the row at y, clear of every other cell
