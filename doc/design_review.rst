@@ -765,7 +765,7 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        had no via over 248 um and every cell of the row read 10 to 11.5 mV
        (3.7 mV off it). The power-grid stage now blocks the rows beside any
        rail stretch of more than 16.2 um without a via (commit 7ef20f6).
-     - open until the fourth release run, the fix's first whole build
+     - open until the fifth release run, the fix's first whole build
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

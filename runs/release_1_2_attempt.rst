@@ -228,7 +228,7 @@ M3, a rail's end counting twice, and blocks the rows on both sides over
 its length (``reports/unfed_rails.txt``). On this run's floorplan
 database it finds this one stretch of the top's VSS rail and none on the
 partition; the stretches beside the context RAM's halo, whose rails end
-5.5 um after their last via, stay open to cells. The fourth release run
+5.5 um after their last via, stay open to cells. The fifth release run
 is its first whole build.
 
 The steps after the top's sign-off that had ended when this record was
@@ -243,3 +243,17 @@ skew at SS is 0.3 ps worse than release 1.1's. ``make check-area``: 53.0%
 flat utilization, SLVT 23.1% of 78,672 cells. The RAM power step started at
 18:00 UTC and was stopped with the session, so the RAM power, summed IR,
 hand-off read-back and picture steps of this run have no result. Release 1.2 is not released.
+
+Fourth release run
+------------------
+
+``SIGNOFF_JOBS=6 make signoff`` on a clean clone of commit 7ef20f6 (the
+blocked rows beside an unfed rail), started at 18:42 UTC on 23 December
+2026, was stopped by hand at 19:10 during the partition's detailed route.
+The strap clearance's free-site search counted rows and cells but no
+placement blockage (design review, P7), and the rows blocked under the
+partition's halo are empty, so a clock cell under the M6 strap pair at
+y 49.5 to 50.2 um, just below them, would have been moved into them. The
+partition had reached global route: clock tree +2.9 ps (TNS 0.0) / +7.7
+ps, global route -15.5 ps (TNS -135.4 ps) / +8.6 ps, the rule kept on
+all 25 nets, 72 of 74 cells near a strap moved.

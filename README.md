@@ -58,7 +58,7 @@ row's, not the gate's: the row under the partition's halo shared a VSS
 rail that pdngen left without a via over 248 um, and the worst point off
 that row read 0.53%. The power-grid stage now keeps cells off rows beside
 such a rail (commit 7ef20f6). That fix and the changes from a review of
-the clearance (commit 7157bc3) are in the fourth release run.
+the clearance (commit 7157bc3) are in the fifth release run (commit 6aece10); the fourth was stopped to take the fix of review case P7.
 
 Release 1.0 (commit 7f68cfb, `runs/release_1_0.rst`) was built whole by
 `make signoff` from a clean checkout and carries the misses listed in its
