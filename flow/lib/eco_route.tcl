@@ -86,6 +86,21 @@ proc count_markers {report} {
   return $violations
 }
 
+# Setup repair on the kept global routes. Rebuffering builds its tree from a net's global route, and
+# on the fifth release run of 1.2 it stopped on RSZ-0074 at its first move (a net of five pins within
+# 2 um whose route was read from the routed database's guides reached one of its four loads), so
+# the whole stage failed. On that error the repair runs again without buffering moves; each use is
+# written to the log.
+proc repair_setup_on_routes {args} {
+  if {[catch {repair_timing -setup {*}$args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco: setup repair stopped on RSZ-0074 ($message); repaired again without buffering moves"
+    repair_timing -setup {*}$args -skip_buffering
+  }
+}
+
 # Routing of the first round. The repair's new and resized cells get global routes of their own
 # while every other net keeps the routes that the flow timed. Detailed routing on the kept routes of
 # nets that kept their wires stopped on DRT-1231 (a scan-enable pin without access, in a trial on
@@ -119,7 +134,7 @@ if {!$eco_new_global_route} {
   # from -3.4 ps at repair to -113.0 ps after the route (release 1.2 build; -68.6 ps in run pf-25).
   set_max_transition 270 [current_design]
   repair_design
-  repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 8
+  repair_setup_on_routes -setup_margin 15 -repair_tns 100 -max_passes 8
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 10
 
   set changed [place_changed $routed_masters]
@@ -165,7 +180,7 @@ if {[info exists eco_second_round] && $eco_second_round} {
   # Without buffer removal: in the top's second round (run top-22) removal's estimate of a net whose
   # buffered tree could not be built (RSZ-0075) stopped the session with a segmentation fault, the
   # fault that OpenROAD pull request 10904 mends in the resizer's tree stitching.
-  repair_timing -setup -setup_margin 5 -max_passes 8 -skip_buffer_removal
+  repair_setup_on_routes -setup_margin 5 -max_passes 8 -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   set touched [dict create]
   set round_changed [place_changed $round_masters]
