@@ -87,18 +87,42 @@ proc count_markers {report} {
 }
 
 # Setup repair on the kept global routes. Rebuffering builds its tree from a net's global route, and
-# on the fifth release run of 1.2 it stopped on RSZ-0074 at its first move (a net of five pins within
-# 2 um whose route was read from the routed database's guides reached one of its four loads), so
-# the whole stage failed. On that error the repair runs again without buffering moves; each use is
-# written to the log.
+# on the fifth release run of 1.2 it stopped on RSZ-0074 at its first move: the route of a net of
+# five pins within 2 um, read from the routed database's guides, reached one of its four loads, and
+# the repair failed the same way without buffering moves. On that error the named net is routed
+# again globally (its driver is disconnected and connected again, which marks it for the incremental
+# router) and the repair runs again, up to ten times; each use is written to the log.
 proc repair_setup_on_routes {args} {
-  if {[catch {repair_timing -setup {*}$args} message]} {
-    if {![string match *RSZ-0074* $message]} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    if {![catch {tee -variable output [list repair_timing -setup {*}$args]} message]} {
+      return
+    }
+    if {![regexp {RSZ-0074\] .* net '([^']+)'} $output found name]} {
       error $message
     }
-    puts "eco: setup repair stopped on RSZ-0074 ($message); repaired again without buffering moves"
-    repair_timing -setup {*}$args -skip_buffering
+    set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet $name]
+    }
+    if {$net eq "NULL"} {
+      error "eco: RSZ-0074 names net $name, which is not in the database"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "eco: RSZ-0074 names net $name, which has no driver"
+    }
+    puts "eco: setup repair stopped on RSZ-0074 at net $name (attempt $attempt); its global route is made again"
+    $driver disconnect
+    $driver connect $net
+    global_route -end_incremental
+    global_route -start_incremental
   }
+  error "eco: setup repair stopped on RSZ-0074 ten times"
 }
 
 # Routing of the first round. The repair's new and resized cells get global routes of their own
