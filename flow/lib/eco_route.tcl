@@ -88,39 +88,32 @@ proc count_markers {report} {
 
 # Setup repair on the kept global routes. Rebuffering builds its tree from a net's global route, and
 # on the fifth release run of 1.2 it stopped on RSZ-0074 at its first move: the route of a net of
-# five pins within 2 um, read from the routed database's guides, reached one of its four loads, and
-# the repair failed the same way without buffering moves. On that error the named net is routed
-# again globally (its driver is disconnected and connected again, which marks it for the incremental
-# router) and the repair runs again, up to ten times; each use is written to the log.
+# five pins within 2 um reached one of its four loads. Without buffering moves, and with the net
+# routed again globally, the repair stopped on the same net. On that error the named net is held
+# (set_dont_touch) and the repair runs again, up to ten times; each held net is written to the log
+# and released after the repair.
 proc repair_setup_on_routes {args} {
+  set held {}
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
     if {![catch {tee -variable output [list repair_timing -setup {*}$args]} message]} {
+      foreach net $held {
+        unset_dont_touch $net
+      }
+      if {[llength $held]} {
+        puts "eco: setup repair ended with [llength $held] nets held after RSZ-0074: [join $held]"
+      }
       return
     }
     if {![regexp {RSZ-0074\] .* net '([^']+)'} $output found name]} {
       error $message
     }
-    set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [[ord::get_db_block] findNet $name]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "eco: RSZ-0074 names net $name, which is not in the design"
     }
-    if {$net eq "NULL"} {
-      error "eco: RSZ-0074 names net $name, which is not in the database"
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      error "eco: RSZ-0074 names net $name, which has no driver"
-    }
-    puts "eco: setup repair stopped on RSZ-0074 at net $name (attempt $attempt); its global route is made again"
-    $driver disconnect
-    $driver connect $net
-    global_route -end_incremental
-    global_route -start_incremental
+    puts "eco: setup repair stopped on RSZ-0074 at net $name (attempt $attempt); the net is held and the repair runs again"
+    set_dont_touch $net
+    lappend held $name
   }
   error "eco: setup repair stopped on RSZ-0074 ten times"
 }
