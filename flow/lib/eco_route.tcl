@@ -86,34 +86,42 @@ proc count_markers {report} {
   return $violations
 }
 
-# Setup repair on the kept global routes. Rebuffering builds its tree from a net's global route, and
-# on the fifth release run of 1.2 it stopped on RSZ-0074 at its first move: the route of a net of
-# five pins within 2 um reached one of its four loads. Without buffering moves, and with the net
-# routed again globally, the repair stopped on the same net. On that error the named net is held
-# (set_dont_touch) and the repair runs again, up to ten times; each held net is written to the log
-# and released after the repair.
+# Setup repair on the kept global routes. On the fifth release run of 1.2 the repair stopped on
+# RSZ-0074 at its first move: buffer removal builds the trees of a buffer's input and output nets
+# from their global routes, and the route of the partition's u_arbiter/net7426, five pins within
+# 2 um, reached one of its four loads. Holding the net, routing it again globally or leaving out
+# buffering moves did not clear it. On that error the buffer that drives the named net is held
+# (set_dont_touch), so that no move removes it, and the repair runs again; should the same net stop
+# it twice, buffer removal is left out. Each step is written to the log, and the held cells are
+# released after the repair.
 proc repair_setup_on_routes {args} {
   set held {}
+  set extra {}
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    if {![catch {tee -variable output [list repair_timing -setup {*}$args]} message]} {
-      foreach net $held {
-        unset_dont_touch $net
+    if {![catch {tee -variable output [list repair_timing -setup {*}$args {*}$extra]} message]} {
+      foreach inst $held {
+        unset_dont_touch [get_cells $inst]
       }
-      if {[llength $held]} {
-        puts "eco: setup repair ended with [llength $held] nets held after RSZ-0074: [join $held]"
+      if {[llength $held] || [llength $extra]} {
+        puts "eco: setup repair ended with [llength $held] cells held after RSZ-0074 ([join $held]) $extra"
       }
       return
     }
-    if {![regexp {RSZ-0074\] .* net '([^']+)'} $output found name]} {
+    if {![regexp {RSZ-0074\] .* for pin '([^']+)/[^/']+' and net} $output found inst]} {
       error $message
     }
-    set net [get_nets -quiet $name]
-    if {$net eq ""} {
-      error "eco: RSZ-0074 names net $name, which is not in the design"
+    if {$inst in $held} {
+      puts "eco: setup repair stopped on RSZ-0074 at $inst again (attempt $attempt); buffer removal left out"
+      set extra -skip_buffer_removal
+      continue
     }
-    puts "eco: setup repair stopped on RSZ-0074 at net $name (attempt $attempt); the net is held and the repair runs again"
-    set_dont_touch $net
-    lappend held $name
+    set cell [get_cells -quiet $inst]
+    if {$cell eq ""} {
+      error "eco: RSZ-0074 names the cell $inst, which is not in the design"
+    }
+    puts "eco: setup repair stopped on RSZ-0074 at the net driven by $inst (attempt $attempt); the cell is held and the repair runs again"
+    set_dont_touch $cell
+    lappend held $inst
   }
   error "eco: setup repair stopped on RSZ-0074 ten times"
 }
