@@ -39,6 +39,7 @@ source flow/$level/clock.tcl
 proc annotate_routed {name} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::out/$name.spef
+  set ::eco_spef $::out/$name.spef
   foreach corner $::corners {
     read_spef -corner $corner $::out/$name.spef
   }
@@ -87,43 +88,27 @@ proc count_markers {report} {
 }
 
 # Setup repair on the kept global routes. On the fifth release run of 1.2 the repair stopped on
-# RSZ-0074 at its first move: buffer removal builds the trees of a buffer's input and output nets
-# from their global routes, and the route of the partition's u_arbiter/net7426, five pins within
-# 2 um, reached one of its four loads. Holding the net, routing it again globally or leaving out
-# buffering moves did not clear it. On that error the buffer that drives the named net is held
-# (set_dont_touch), so that no move removes it, and the repair runs again; should the same net stop
-# it twice, buffer removal is left out. Each step is written to the log, and the held cells are
-# released after the repair.
+# RSZ-0074 at its first move: a tree built from the global route of the partition's
+# u_arbiter/net7426, five pins within 2 um, reached one of its four loads. Holding the net or its
+# driver, routing it again globally, and leaving out buffering or buffer removal did not clear it.
+# On that error the repair estimates the nets that it changes from Steiner trees instead of global
+# routes: parasitics are estimated from placement and the routed extraction is read again over them,
+# so that every net it does not change keeps its routed figures. The switch is written to the log.
 proc repair_setup_on_routes {args} {
-  set held {}
-  set extra {}
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    if {![catch {tee -variable output [list repair_timing -setup {*}$args {*}$extra]} message]} {
-      foreach inst $held {
-        unset_dont_touch [get_cells $inst]
-      }
-      if {[llength $held] || [llength $extra]} {
-        puts "eco: setup repair ended with [llength $held] cells held after RSZ-0074 ([join $held]) $extra"
-      }
-      return
-    }
-    if {![regexp {RSZ-0074\] .* for pin '([^']+)/[^/']+' and net} $output found inst]} {
-      error $message
-    }
-    if {$inst in $held} {
-      puts "eco: setup repair stopped on RSZ-0074 at $inst again (attempt $attempt); buffer removal left out"
-      set extra -skip_buffer_removal
-      continue
-    }
-    set cell [get_cells -quiet $inst]
-    if {$cell eq ""} {
-      error "eco: RSZ-0074 names the cell $inst, which is not in the design"
-    }
-    puts "eco: setup repair stopped on RSZ-0074 at the net driven by $inst (attempt $attempt); the cell is held and the repair runs again"
-    set_dont_touch $cell
-    lappend held $inst
+  if {![catch {tee -variable output [list repair_timing -setup {*}$args]} message]} {
+    return
   }
-  error "eco: setup repair stopped on RSZ-0074 ten times"
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  regexp {RSZ-0074\] .* and net '([^']+)'} $output found net
+  puts "eco: setup repair stopped on RSZ-0074 at [expr {[info exists net] ? $net : {a net}}]; it runs again with\
+    changed nets estimated from Steiner trees and the others from $::eco_spef"
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::eco_spef
+  }
+  repair_timing -setup {*}$args
 }
 
 # Routing of the first round. The repair's new and resized cells get global routes of their own
