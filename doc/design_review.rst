@@ -679,7 +679,7 @@ routed run.
 
 Cases R1 to R4 came up in the routed runs of the rebuilt tree (run pf-25,
 the top's trial top-26 and the release 1.2 build; ``runs/clock_tree_1_2.rst``
-and ``runs/release_1_2_build.rst``), and cases G1 to G3 in the release
+and ``runs/release_1_2_build.rst``), and cases G1 to G4 in the release
 runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
 *Global-route estimate against the routed extraction*).
 
@@ -766,6 +766,19 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        (3.7 mV off it). The power-grid stage now blocks the rows beside any
        rail stretch of more than 16.2 um without a via (commit 7ef20f6).
      - open until the fifth release run, the fix's first whole build
+   * - G4
+     - The fifth release run's partition ECO stopped on RSZ-0074 at the
+       setup repair's first move: a tree built from the global route of
+       ``u_arbiter/net7426`` (five pins within 2 um) reached one of its
+       four loads, and the whole build failed behind it. Holding the net
+       or its driver, routing it again globally, and leaving out buffering
+       or buffer removal each stopped on the same net.
+     - serious
+     - On that error the repair runs again with the nets it changes
+       estimated from Steiner trees, the others keeping the routed
+       extraction (commit e30de12).
+     - fixed on the fifth release run's routed partition: the repair went
+       on from -30.8 to +11.7 ps at its estimate; not yet in a clean build
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third
