@@ -257,3 +257,40 @@ y 49.5 to 50.2 um, just below them, would have been moved into them. The
 partition had reached global route: clock tree +2.9 ps (TNS 0.0) / +7.7
 ps, global route -15.5 ps (TNS -135.4 ps) / +8.6 ps, the rule kept on
 all 25 nets, 72 of 74 cells near a strap moved.
+
+Fifth release run
+-----------------
+
+``SIGNOFF_JOBS=6 make signoff`` on a clean clone of commit 6aece10 (the
+blocked rows and the site search that respects them), started at 19:11 UTC
+on 23 December 2026. The partition's stages up to global route repeated
+the fourth run's figures exactly, so the site search's change moved no
+cell of the partition. Its detailed route took 30 minutes and gave
+-43.0 ps (TNS -456.2 ps) of setup at SS and +4.1 ps of hold at FF, against
+-25.6 ps in the third run. The ECO's setup repair then stopped at its
+first move on RSZ-0074::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_arbiter/place7426/Y' and net 'u_arbiter/net7426' at grid (163305, 97185): found route to 1 pins, expected 4
+
+The net has five pins within 2 um, over three gcells, and its guides in
+the routed database cover all of them. The error comes from buffer
+removal and rebuffering, which build a net's tree from its global route.
+The ECO's fallback session needs the first session's repaired database, so
+the stage failed, and every later step failed for want of the partition
+(19:57 to 20:16). The run is therefore no release.
+
+The ECO stage was then run again in the same folder, each time with the
+stamps of the stages before it kept, and each change committed:
+
+- commit 29fe912, the repair again without buffering moves: stopped on the
+  same net;
+- commit 95c0bb7, the net routed again globally (its driver disconnected
+  and connected) and the repair again: stopped on the same net five times;
+- commits a76ce90 and 70e50ae, the net and then its driving buffer held
+  with ``set_dont_touch``, and buffer removal left out: stopped on the
+  same net each time;
+- commit e30de12, the repair again with parasitics estimated from
+  placement and the routed extraction read over them, so that only the
+  nets that the repair changes are estimated, from Steiner trees: the
+  repair went on, from -30.8 ps to +11.7 ps at its own estimate, with 118
+  hold buffers (design review, G4).
