@@ -679,7 +679,7 @@ routed run.
 
 Cases R1 to R4 came up in the routed runs of the rebuilt tree (run pf-25,
 the top's trial top-26 and the release 1.2 build; ``runs/clock_tree_1_2.rst``
-and ``runs/release_1_2_build.rst``), and cases G1 to G4 in the release
+and ``runs/release_1_2_build.rst``), and cases G1 to G5 in the release
 runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
 *Global-route estimate against the routed extraction*).
 
@@ -779,6 +779,19 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        extraction (commit e30de12).
      - fixed on the fifth release run's routed partition: the repair went
        on from -30.8 to +11.7 ps at its estimate; not yet in a clean build
+   * - G5
+     - The scratch top top-24 (commit e30de12's scripts on the third
+       release run's partition) stopped at its first global route: the
+       router dropped the rule on ``net8831`` (GRT-0273) after extra
+       iterations for congestion (7 min 52 s). Its driver
+       ``clock_tap8843`` was one of the 12 cells left within 0.35 um of a
+       strap (185 found, 173 moved), its pins 0.3 um above an M6 strap,
+       although half the area within its reach was free.
+     - serious
+     - Find why the site search left it, and give a cell that stays near
+       a strap another way out (P1).
+     - open; top-24 went on past the check by a local edit of its
+       scratch checkout, for its IR figure only
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third
