@@ -785,8 +785,9 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        router dropped the rule on ``net8831`` (GRT-0273) after extra
        iterations for congestion (7 min 52 s). Its driver
        ``clock_tap8843`` was one of the 12 cells left within 0.35 um of a
-       strap (185 found, 173 moved), its pins 0.3 um above an M6 strap,
-       although half the area within its reach was free.
+       strap (185 found, 173 moved): both its pins lie under a VSS M6
+       strap, and its output 0.18 um from an M7 strap, where the straps
+       cross, although half the area within its reach was free.
      - serious
      - Find why the site search left it, and give a cell that stays near
        a strap another way out (P1).
