@@ -787,10 +787,13 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        ``clock_tap8843`` was one of the 12 cells left within 0.35 um of a
        strap (185 found, 173 moved): both its pins lie under a VSS M6
        strap, and its output 0.18 um from an M7 strap, where the straps
-       cross, although half the area within its reach was free.
+       cross. On the stage's database, 972 of the 3,278 places within its
+       reach (8 um, ten rows) are clear of the straps and 50 have room
+       for its 1.62 um, none both.
      - serious
-     - Find why the site search left it, and give a cell that stays near
-       a strap another way out (P1).
+     - Place such a cell at the nearest clear place whether or not it is
+       free, and let legalization move the other cells, the rule's cells
+       held (P1).
      - open; top-24 went on past the check by a local edit of its
        scratch checkout, for its IR figure only
 
