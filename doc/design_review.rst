@@ -794,8 +794,11 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
      - Place such a cell at the nearest clear place whether or not it is
        free, and let legalization move the other cells, the rule's cells
        held (P1).
-     - open; top-24 went on past the check by a local edit of its
-       scratch checkout, for its IR figure only
+     - fixed in the flow (commit after e30de12), tested only on top-24's
+       clock-tree database: its 12 cells left all moved clear, each
+       pushing other cells aside, and ``check_placement`` passed; not yet
+       in a whole build. Top-24 went on past the check by a local edit of
+       its scratch checkout, for its IR figure only
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

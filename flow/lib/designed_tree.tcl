@@ -870,9 +870,10 @@ proc row_occupancy {} {
   }
 }
 
-# whether a cell of the given width fits at x on the row at y, clear of every other cell
-proc site_free {inst x y width} {
-  global row_extent row_spans
+# whether a cell of the given width fits at x on the row at y, clear of every other cell, or with
+# only_held clear of the held cells (held_cells) and keepouts alone
+proc site_free {inst x y width {only_held 0}} {
+  global row_extent row_spans held_cells
   if {![info exists row_extent($y)]} {
     return 0
   }
@@ -891,6 +892,7 @@ proc site_free {inst x y width} {
   }
   foreach span $row_spans($y) {
     lassign $span x0 x1 other
+    if {$only_held && $other ne "keepout" && ![info exists held_cells($other)]} continue
     if {$other ne $inst && $x < $x1 && $x + $width > $x0} {
       return 0
     }
@@ -927,33 +929,51 @@ proc clear_rule_pins {} {
   set count [llength $under]
   row_occupancy
   set moved 0
+  set pushed 0
+  global held_cells
+  array unset held_cells
+  foreach inst [dict keys $cells] {
+    set held_cells($inst) 1
+  }
+  # A cell with no free place clear of the straps within reach (G5: a tap under a strap crossing in
+  # a full row) goes to the nearest clear place that no held cell or keepout takes, and legalization
+  # moves the other cells out of its way.
   foreach inst $under {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     if {[[$inst getMaster] getHeight] > $row_h} continue
     set best ""
-    foreach rows {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
-      set dy [expr {$rows * $row_h}]
-      for {set step 0} {$step <= $reach} {incr step} {
-        foreach sign {1 -1} {
-          set dx [expr {$sign * $step * $site_w}]
-          set cost [expr {abs($dx) + abs($dy)}]
-          if {$best ne "" && $cost >= [lindex $best 0]} continue
-          set clear 1
-          foreach point [dict get $cells $inst] {
-            lassign $point px py
-            if {[in_keepout [expr {$px + $dx}] [expr {$py + $dy}] $boxes]} {
-              set clear 0
-              break
+    foreach only_held {0 1} {
+      if {$best ne ""} break
+      if {$only_held} {
+        incr pushed
+      }
+      foreach rows {0 2 -2 4 -4 6 -6 8 -8 10 -10} {
+        set dy [expr {$rows * $row_h}]
+        for {set step 0} {$step <= $reach} {incr step} {
+          foreach sign {1 -1} {
+            set dx [expr {$sign * $step * $site_w}]
+            set cost [expr {abs($dx) + abs($dy)}]
+            if {$best ne "" && $cost >= [lindex $best 0]} continue
+            set clear 1
+            foreach point [dict get $cells $inst] {
+              lassign $point px py
+              if {[in_keepout [expr {$px + $dx}] [expr {$py + $dy}] $boxes]} {
+                set clear 0
+                break
+              }
             }
-          }
-          if {$clear && [site_free $inst [expr {$x + $dx}] [expr {$y + $dy}] $width]} {
-            set best [list $cost $dx $dy]
+            if {$clear && [site_free $inst [expr {$x + $dx}] [expr {$y + $dy}] $width $only_held]} {
+              set best [list $cost $dx $dy]
+            }
           }
         }
       }
     }
-    if {$best eq ""} continue
+    if {$best eq ""} {
+      incr pushed -1
+      continue
+    }
     lassign $best cost dx dy
     move_span $inst $y [expr {$x + $dx}] [expr {$y + $dy}] $width
     $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
@@ -971,9 +991,9 @@ proc clear_rule_pins {} {
   }
   set under [rule_pins_under_straps [rule_cells] $boxes]
   puts "clock: $count cells on the rule's nets had a pin within $::rule_pin_clearance_um um of an M6 or M7 strap,\
-    $moved moved clear, [llength $under] still within"
+    $moved moved clear ($pushed of them pushing other cells aside), [llength $under] still within"
   set report [open $::out/reports/rule_pins.txt w]
-  puts $report "$count cells within $::rule_pin_clearance_um um of a strap, $moved moved, [llength $under] left"
+  puts $report "$count cells within $::rule_pin_clearance_um um of a strap, $moved moved ($pushed pushing other cells aside), [llength $under] left"
   foreach inst $under {
     puts $report "left [$inst getName] [[$inst getMaster] getName]"
   }
