@@ -164,3 +164,7 @@ release run 3 dc53eb2,srq_top,route,-28.2,-76.6,-28.2,-1.1,0,0,45328,6000.4,rele
 release run 3 dc53eb2,srq_top,final,7.6,0.0,7.6,5.0,0,0,,,release_1_2_attempt.rst
 release run 4 7ef20f6,srq_pf,cts,2.9,0.0,2.9,7.7,,,32568,4322.3,release_1_2_attempt.rst
 release run 4 7ef20f6,srq_pf,grt,-15.5,-135.4,-15.5,8.6,,,33149,4393.4,release_1_2_attempt.rst
+release run 5 6aece10,srq_pf,cts,2.9,0.0,2.9,7.7,,,32568,4322.3,release_1_2_attempt.rst
+release run 5 6aece10,srq_pf,grt,-15.5,-135.4,-15.5,8.6,,,33149,4393.4,release_1_2_attempt.rst
+release run 5 6aece10,srq_pf,route,-43.0,-456.2,-43.0,4.1,,,33149,4393.4,release_1_2_attempt.rst
+release run 5 e30de12 ECO,srq_pf,final,9.6,0.0,9.6,7.5,,0,,,release_1_2_attempt.rst
