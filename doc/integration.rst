@@ -26,8 +26,9 @@ setup +5.3 ps and hold +5.1 ps at the top, and flat clock insertion
 commit 7f68cfb) is the earlier release, whose misses are listed in its run
 record. Release 1.2, with a rebuilt clock tree, is not yet released: its
 release runs (run record *Release runs of 1.2*) signed off the partition,
-and none has yet reached the top's sign-off, so the clock section below
-gives release 1.1's tree.
+and the one that reached the top's sign-off missed it on static IR drop
+at one row under the partition, since fixed in the power grid, so the
+clock section below gives release 1.1's tree.
 
 Hand-off views
 --------------

@@ -57,8 +57,17 @@ released, and release 1.1 stays the signed-off release. The drop was the
 row's, not the gate's: the row under the partition's halo shared a VSS
 rail that pdngen left without a via over 248 um, and the worst point off
 that row read 0.53%. The power-grid stage now keeps cells off rows beside
-such a rail (commit 7ef20f6). That fix and the changes from a review of
-the clearance (commit 7157bc3) are in the fifth release run (commit 6aece10); the fourth was stopped to take the fix of review case P7.
+such a rail (commit 7ef20f6). The fourth release run was stopped
+to keep the strap clearance from moving clock cells into those rows
+(review case P7). The fifth (commit 6aece10) stopped in the partition's
+ECO on a router-tree error of the setup repair (RSZ-0074, review case
+G4), so it is no release either. With the ECO's fallback (commit
+e30de12) run again in the same folder, the partition passed every
+design check of `signoff` (setup +9.6 ps, hold +7.5 ps, IR 0.534%), and
+a scratch top on the third run's partition (top-24) showed a clock-rule
+drop at a tap left under a strap crossing (review case G5, fixed in
+commit ff90b65 but not yet in a whole build). Release 1.2 needs a clean
+run of the current commit (`runs/release_1_2_attempt.rst`).
 
 Release 1.0 (commit 7f68cfb, `runs/release_1_0.rst`) was built whole by
 `make signoff` from a clean checkout and carries the misses listed in its
