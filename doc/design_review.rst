@@ -794,7 +794,7 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
      - Place such a cell at the nearest clear place whether or not it is
        free, and let legalization move the other cells, the rule's cells
        held (P1).
-     - fixed in the flow (commit after e30de12), tested only on top-24's
+     - fixed in the flow (commit ff90b65), tested only on top-24's
        clock-tree database: its 12 cells left all moved clear, each
        pushing other cells aside, and ``check_placement`` passed; not yet
        in a whole build. Top-24 went on past the check by a local edit of
@@ -845,7 +845,7 @@ only and are not in the third release run.
        check-clock-rule`` reads each final database for every listed
        net's rule, its wire widths and its M6 and M7 wire, and fails on
        three planted faults (``check-clock-rule-fault``).
-     - fixed (check after commit 7ef20f6): both levels of the third
+     - fixed (commit 690267d): both levels of the third
        release run pass, 25 and 69 nets
    * - P5
      - The top's gate beside the partition's clock pin could move up to
@@ -868,7 +868,7 @@ only and are not in the third release run.
      - Model blockages and halos. This became serious with the rows
        blocked beside an unfed rail (G3): they are empty, so a cell under
        the M6 pair just below them would have been moved into them.
-     - fixed (commit after 7ef20f6): full blockages and halos count as
+     - fixed (commit 6aece10): full blockages and halos count as
        occupied; on the top's power-grid database a site in the blocked
        row at y 50.49 um read free before and occupied after
    * - P8
