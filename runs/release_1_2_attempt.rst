@@ -342,3 +342,8 @@ The stage stopped on its own check, as it should. So that the IR figure
 could still be read, the check was made a warning by a local edit of the
 scratch checkout, which was not committed, and the stages went on from
 global route: -0.1 ps / +5.0 ps after repair.
+
+Top-24 reached its final database at 01:01 UTC (routed -15.4 ps / +1.1
+ps, final +6.9 ps / +5.0 ps in the flow's own report). Its sign-off, and
+so the IR figure that it was built for, was not run before the session
+ended; G3 stays open until a top sign-off reads it.
