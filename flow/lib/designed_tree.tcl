@@ -871,7 +871,8 @@ proc row_occupancy {} {
 }
 
 # whether a cell of the given width fits at x on the row at y, clear of every other cell, or with
-# only_held clear of the held cells (held_cells) and keepouts alone
+# only_held clear of the held cells (held_cells), fixed cells (end caps, taps) and keepouts alone,
+# since legalization moves none of those
 proc site_free {inst x y width {only_held 0}} {
   global row_extent row_spans held_cells
   if {![info exists row_extent($y)]} {
@@ -892,7 +893,7 @@ proc site_free {inst x y width {only_held 0}} {
   }
   foreach span $row_spans($y) {
     lassign $span x0 x1 other
-    if {$only_held && $other ne "keepout" && ![info exists held_cells($other)]} continue
+    if {$only_held && $other ne "keepout" && ![info exists held_cells($other)] && ![$other isFixed]} continue
     if {$other ne $inst && $x < $x1 && $x + $width > $x0} {
       return 0
     }
@@ -936,8 +937,8 @@ proc clear_rule_pins {} {
     set held_cells($inst) 1
   }
   # A cell with no free place clear of the straps within reach (G5: a tap under a strap crossing in
-  # a full row) goes to the nearest clear place that no held cell or keepout takes, and legalization
-  # moves the other cells out of its way.
+  # a full row) goes to the nearest clear place that no held cell, fixed cell or keepout takes, and
+  # legalization moves the other cells out of its way.
   foreach inst $under {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
