@@ -182,10 +182,12 @@ Model              States      Rules fired   Time      Result
 ``srq_pipeline``   479,709     4,021,821     87 s      pass
 =================  ==========  ============  ========  ======
 
-Each file in ``model/faults/`` is one of the models with one rule broken on
-purpose, and ``make model`` fails unless each of them reports an error. The
-rule that each breaks is named in its first line and in the counterexamples
-below.
+Each patch in ``model/faults/`` breaks one rule of one of the models on
+purpose (``messages_*`` patches ``srq_messages``, ``pipeline_*`` patches
+``srq_pipeline``). ``make model`` applies each without fuzz into the build
+folder, stops when a patch no longer applies, and fails unless each broken
+model reports an error. The rule that each breaks is named in the first
+line that its patch adds and in the counterexamples below.
 
 ==========================================  ==========================================
 Variant                                     Error reported

@@ -4,7 +4,11 @@ MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
 model_names := srq_messages srq_pipeline
-model_fault_names := $(basename $(notdir $(sort $(wildcard model/faults/*.m))))
+model_fault_names := $(basename $(notdir $(sort $(wildcard model/faults/*.patch))))
+
+# each broken variant is a patch on one of the models (messages_* on srq_messages, pipeline_* on
+# srq_pipeline); a patch that does not apply exactly fails the build
+model_fault_base = model/srq_$(firstword $(subst _, ,$(1))).m
 
 .PHONY: model model-tool
 
@@ -21,7 +25,16 @@ $(MODEL_BUILD)/$(1): $(2) | model-tool
 endef
 
 $(foreach name,$(model_names),$(eval $(call model_verifier,$(name),model/$(name).m)))
-$(foreach name,$(model_fault_names),$(eval $(call model_verifier,fault_$(name),model/faults/$(name).m)))
+define model_fault_source
+$(MODEL_BUILD)/fault_$(1).m: model/faults/$(1).patch $(call model_fault_base,$(1))
+	@mkdir -p $(MODEL_BUILD)
+	rm -f $$@ $$@.rej
+	patch --quiet --fuzz=0 --output=$$@ $(call model_fault_base,$(1)) model/faults/$(1).patch
+endef
+
+$(foreach name,$(model_fault_names),$(eval $(call model_fault_source,$(name))))
+
+$(foreach name,$(model_fault_names),$(eval $(call model_verifier,fault_$(name),$(MODEL_BUILD)/fault_$(name).m)))
 
 # A model passes only when its verifier ends within the time limit with no error.
 # A deliberately broken variant passes only when its verifier reports an error trace.
