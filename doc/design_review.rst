@@ -798,7 +798,13 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        clock-tree database: its 12 cells left all moved clear, each
        pushing other cells aside, and ``check_placement`` passed; not yet
        in a whole build. Top-24 went on past the check by a local edit of
-       its scratch checkout, for its IR figure only
+       its scratch checkout, for its IR figure only. The sixth release
+       run (commit bbc06e5) then stopped at the partition's clock-tree
+       stage (DPL-0033): the fallback had put two BUFx24 branches over
+       row-end caps, which legalization does not move. Since commit
+       307e8b8 the fallback keeps clear of fixed cells too; on that
+       run's placed partition it then moved 72 of 74 cells and left 2,
+       as the third release run did, and legalization passed
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

@@ -347,3 +347,32 @@ Top-24 reached its final database at 01:01 UTC (routed -15.4 ps / +1.1
 ps, final +6.9 ps / +5.0 ps in the flow's own report). Its sign-off, and
 so the IR figure that it was built for, was not run before the session
 ended; G3 stays open until a top sign-off reads it.
+
+Sixth release run
+-----------------
+
+``SIGNOFF_JOBS=6 make signoff`` on a clean clone of commit bbc06e5 beside
+the locked limits, with an empty build folder at 8 OpenROAD threads,
+started at 02:50 UTC on 24 December 2026 on a replaced machine, so that
+no build of an earlier session was at hand. The partition's clock-tree
+stage stopped at 02:54::
+
+    clock: 74 cells on the rule's nets had a pin within 0.35 um of an M6 or M7 strap, 74 moved clear (2 of them pushing other cells aside), 0 still within
+    [WARNING DPL-0005] Overlap check failed (2).
+     clock_branch11502 (BUFx24_ASAP7_75t_SL) overlaps PHY_EDGE_ROW_256_8_Right_2719 (TAPCELL_ASAP7_75t_L)
+     clock_branch11516 (BUFx24_ASAP7_75t_SL) overlaps PHY_EDGE_ROW_219_8_Right_2682 (TAPCELL_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The fallback of commit ff90b65 (design review, G5) had put the two cells
+that had no free place clear of the straps over the caps at the rows'
+east ends: it counted only the rule's cells and keepouts as taken, and
+legalization moves no fixed cell. Every later step failed for want of the
+partition, and the run was stopped by hand at 03:00. It is no release.
+
+Fix (commit 307e8b8): the fallback counts fixed cells as taken too. On
+this run's placed partition the clock-tree stage then read "72 moved
+clear (0 of them pushing other cells aside), 2 still within", the third
+release run's count, and legalization passed; leaf loads and slews were
+those of the third run (192 register leaves of 0.6 to 37.5 fF, median
+15.0 fF; worst leaf slew 37.5 ps, worst branch slew 48.0 ps at SS). The
+stage was stopped there, since the seventh run builds it again.
