@@ -765,7 +765,15 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        had no via over 248 um and every cell of the row read 10 to 11.5 mV
        (3.7 mV off it). The power-grid stage now blocks the rows beside any
        rail stretch of more than 16.2 um without a via (commit 7ef20f6).
-     - open until the fifth release run, the fix's first whole build
+     - partly met: the seventh release run's top passed at 1.524%
+       (10.7 mV at ``clock_balance9121``, 131.7 um, on the same rail),
+       but the blocked row still held 32 cells. Global placement left it
+       empty; the place stage's repair and legalization put 27 cells in
+       it, and the clock tree and global route five more (read from that
+       run's databases). Timing repair may place cells in a hard
+       blockage, and legalization does not move them out. Rows without
+       sites over the stretch, or a via on the rail, would keep it empty;
+       neither is built yet
    * - G4
      - The fifth release run's partition ECO stopped on RSZ-0074 at the
        setup repair's first move: a tree built from the global route of
@@ -778,7 +786,9 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        estimated from Steiner trees, the others keeping the routed
        extraction (commit e30de12).
      - fixed on the fifth release run's routed partition: the repair went
-       on from -30.8 to +11.7 ps at its estimate; not yet in a clean build
+       on from -30.8 to +11.7 ps at its estimate. In the seventh release
+       run's clean build the repair stopped on the same net and the
+       fallback carried it on; the partition then signed off
    * - G5
      - The scratch top top-24 (commit e30de12's scripts on the third
        release run's partition) stopped at its first global route: the

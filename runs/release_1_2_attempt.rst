@@ -376,3 +376,124 @@ release run's count, and legalization passed; leaf loads and slews were
 those of the third run (192 register leaves of 0.6 to 37.5 fF, median
 15.0 fF; worst leaf slew 37.5 ps, worst branch slew 48.0 ps at SS). The
 stage was stopped there, since the seventh run builds it again.
+
+Seventh release run
+-------------------
+
+``SIGNOFF_JOBS=6 make signoff`` on a clean clone of commit dfb1063 (the
+fix above and the protocol model's variants as patches, which the flow
+does not read) beside the locked limits, with an empty build folder at
+8 OpenROAD threads, started at 03:05 UTC on 24 December 2026. The
+partition's flow took 52 minutes (03:05 to 03:57) and the top's 92
+(03:57 to 05:29), against 117 minutes for the partition alone in the
+first release run: the first global route kept the rule without extra
+iterations at both levels, and the ECO ran once.
+
+Flow figures (ps; setup at SS with TNS, hold at FF; ``stages.csv`` of the
+clone), beside the third release run:
+
+===================  ========================  ========================
+Stage                This run                  Third release run
+===================  ========================  ========================
+Partition, tree      +2.9 (0.0) / +7.7         +2.5 (0.0) / +10.0
+Partition, GRT       -15.5 (-135.4) / +8.6     +1.3 (0.0) / +3.1
+Partition, routed    -43.0 (-456.2) / +4.1     -25.6 (-121.7) / -13.4
+Partition, final     +9.6 (0.0) / +7.5         +8.3 (0.0) / +5.6
+Top, tree            +14.0 (0.0) / +1.5        +0.2 (0.0) / +5.0
+Top, GRT             +3.8 (0.0) / +5.0         -0.0 (0.0) / +5.1
+Top, routed          +2.4 (0.0) / +1.5         -28.2 (-76.6) / -1.1
+Top, final           +12.3 (0.0) / +5.0        +7.6 (0.0) / +5.0
+===================  ========================  ========================
+
+The partition's figures to its final stage equal those of the fifth
+release run, whose ECO was run again in its folder with commit e30de12:
+this run's ECO took 20 minutes, its setup repair stopped on RSZ-0074 at
+``u_arbiter/net7426`` as in the fifth run and went on by the fallback of
+commit e30de12, and it ended with no router violation after its second
+round.
+
+Strap clearance and clock rule: 74 of the partition's cells on rule nets
+had a pin within 0.35 um of a strap, 72 moved and 2 left
+(``clock_branch11502`` and ``clock_branch11516``, BUFx24 at the rows'
+east ends, which have no clear place free of fixed cells); 196 of the
+top's, all moved, 9 of them pushing other cells aside. The first global
+route kept the rule on all 25 of the partition's nets and all 69 of the
+top's, without GRT-0273. The clock-tree stage's report, read after global
+route: the partition's 192 register leaves of 0.6 to 37.5 fF (median
+15.0 fF), six RAM leaves of 51.1 to 51.4 fF, worst leaf slew 37.5 ps and
+worst branch slew 48.0 ps at SS; the top's 365 register leaves of 3.2 to
+30.3 fF (median 9.7 fF), one RAM leaf of 25.4 fF, worst leaf slew
+30.9 ps and worst branch slew 83.2 ps at SS
+(``u_pf_clock_gate/clock_gate_in_09447``).
+
+The partition's worst path at global route and routed is the same, lane
+2's ``queue_slot[2]`` through the arbiter to lane 0's ``queue_slot[9]``.
+Routed, its data took 29.7 ps more (1,221.8 against 1,192.1 ps), most
+of it on the buffered long wires of lane 0 (``wire9397``, ``wire9300``,
+``place4964``, ``place5008``: 5 to 6 ps each), and both clock arrivals
+came 17 to 19 ps earlier, 2.4 ps less in the path's favour. This is the
+layer-figure cause of *Global-route estimate against the routed
+extraction*, which release 1.2 takes only in its clock part.
+
+Sign-off: ``signoff run signoff/srq_pf.toml -j 6 --record`` gave SIGNOFF
+PASS with 28 checks passed: setup +9.6 ps and hold +7.5 ps, clock latency
+215.4 ps and skew 31.0 ps at SS, clock slew 46.8 ps at TT, port skew
+16.1 ps, IR drop 0.534% on VDD_PF and 0.438% on VSS, 26.1 mW, 380,282 um
+of wire, mutants 28 of 30 (93.3%) with the control bar at 18 of 20.
+``signoff run signoff/srq_top.toml -j 6 --record`` gave SIGNOFF PASS with
+29 checks passed: setup +12.3 ps at SS and hold +5.0 ps at FF in every
+mode, clock latency 315.7 ps and skew 36.6 ps at SS, clock slew 38.3 ps
+at TT, port skew 10.5 ps, IR drop 1.524% on VSS (10.7 mV at
+``clock_balance9121``, 131.7 um, on the rail at y 50.76 um), 0.249% on
+VDD and 0.321% on VDD_PF, 33.3 mW, 357,254 um of wire, mutants 30 of 30
+with the control bar at 17 of 20, die 45,070 um2. ``record`` wrote both
+levels' figures to ``runs/signoff.csv``, which is committed from this run.
+
+Project checks, all passed, in ``make signoff``'s order:
+
+- ``check-flat-clock CHECK_STAGE=6_1_cts``: insertion 341.3 ps and skew
+  41.9 ps at SS, 272.6 and 42.3 ps at TT, 236.4 and 43.5 ps at FF.
+- ``check-floorplan``: 51.4% flat utilization at placement, every keep-out,
+  orientation, pin side and scan-chain target met.
+- ``check-scan``, ``check-reset``, ``check-power-down``, ``check-bist``:
+  pass on both final netlists.
+- ``check-flat-timing``: setup +9.6 ps and hold +5.0 ps in func, pf_off and
+  mbist, hold +5.0 ps in scan shift; queue to RAM +22.4 ps at SS
+  (release 1.1: +7.0 ps); the L3 registers 12.1 ps after the L2 registers
+  at SS (0 to 20).
+- ``check-flat-clock`` on the final databases: insertion 335.2 ps and skew
+  39.8 ps at SS, 262.9 and 32.0 ps at TT, 229.3 and 34.5 ps at FF.
+- ``check-area``: 53.0% flat utilization, SLVT 23.0% of 78,685 cells.
+- ``check-clock-rule``: 25 rule nets of the partition and 69 of the top,
+  each routed at its rule, 1,880.5 and 2,423.3 um on M6 and M7.
+- ``check-ram-power``, ``check-ir-sum`` (worst rail VSS at 1.905% at 1.25
+  times the peak workload, limit 3%), ``ir-maps``, ``handoff-readback``
+  (28 views in 16 sessions) and ``layout-picture``.
+
+``make signoff`` ended at 06:32 with "20 passed, 0 failed", 3 h 27 min
+after it started. The IR maps and the unit picture in ``runs/`` are this
+run's.
+
+Against the aims of release 1.2:
+
+- Flat skew at SS: 39.8 ps, 2.9 ps worse than release 1.1's 36.9 ps,
+  which the plan of release 1.2 does not allow; insertion 335.2 ps
+  against 339.6 ps is better. Read from the check's arrival file: the
+  partition's registers arrive at 295.4 to 326.4 ps and the top's at
+  298.6 to 335.2 ps. The top's balance pads every group to its latest
+  group's mean (330.6 ps at the clock-tree stage), and about 100 index
+  file registers of groups 0, 3 and 4 end over 330 ps; the earliest are
+  the partition's lane port registers. Balancing toward the median and
+  speeding up the late groups (design review, D8) was not built. Neither
+  was a change made in this session for it: a clean run takes about
+  3.5 hours.
+- Static drop on the top's VSS: passed at 1.524%, on the rail of G3.
+  The blocked row beside it held 32 cells in this run (27 from the place
+  stage's repair, four more from the clock tree and one from global
+  route, read from the stage databases), so the block that commit 7ef20f6
+  adds holds off global placement only; the drop fell from 1.640% to
+  1.524% with fewer cells on the rail.
+- Route-stage step: the top lost 1.4 ps from global route to the routed
+  database (third run: 28.2 ps); the partition lost 27.5 ps, as above.
+- C9 stays open: leaf loads of 0.6 to 37.5 fF (partition) and 3.2 to
+  30.3 fF (top) against the plan's band.

@@ -14,78 +14,59 @@ configuration ring node, power controller, clamps). It holds 48 SRQs
 
 ![srq_top and srq_pf by unit](runs/srq_top_units.png)
 
-The picture (`make layout-picture`) shows the routed top of run top-23
-with its partition in the north and east, cells coloured by unit and RAMs
-outlined: the index file fills the south strip, the lanes the partition's
-north strip and the refill engine its east column.
+The picture (`make layout-picture`) shows the routed top of the seventh
+release run of release 1.2 (commit dfb1063) with its partition in the
+north and east, cells coloured by unit and RAMs outlined: the index file
+fills the south strip, the lanes the partition's north strip and the
+refill engine its east column.
 
 ## Status
 
-Release 1.1 (commit 2185ff9, `runs/release_1_1.rst`) is the signed-off
-release. `make signoff` from a clean checkout beside the locked limits
-built it whole: both levels SIGNOFF PASS (setup +7.0 and +5.3 ps, hold
-+5.6 and +5.1 ps) and all 19 steps pass, flat clock 339.6 ps and 36.9 ps
-at SS. `signoff/pending` holds no row.
-
-Release 1.2 rebuilds the clock tree to its plan at both levels
+Release 1.2 (commit dfb1063, `runs/release_1_2_attempt.rst`, *Seventh
+release run*) was built whole by `make signoff` from a clean checkout
+beside the locked limits, at 8 threads, in 3 h 27 min: both levels read
+SIGNOFF PASS (setup +9.6 and +12.3 ps, hold +7.5 and +5.0 ps) and all
+20 steps pass, the clock rule check among them. `signoff/pending` holds
+no row. It rebuilds the clock tree to its plan at both levels
 (`runs/clock_tree_1_2.rst`): leaves within about 25 um and sized by load,
 a tree of equal-count quarters with one depth for every tap and at most
-four buffers a branch, repeaters on the root's long arms, a leaf of its own
-for each RAM column on its nearest tap, a global route that keeps the
-clock rule on the tree's upper nets and stops when the router drops it,
-and a check that stops the clock-tree stage on a clock pin off the tree.
-The tree's wide nets are estimated at the resistance that the extraction
-gives them, and the top's slow corner takes layer figures fitted on its
-routed extraction (`runs/route_gap.rst`).
+four buffers a branch, repeaters on the root's long arms, a leaf of its
+own for each RAM column on its nearest tap, a global route that keeps the
+clock rule on the tree's upper nets (25 and 69 nets) and stops when the
+router drops it, rule cells kept clear of the M6 and M7 straps, and a
+check that stops the clock-tree stage on a clock pin off the tree.
 
-Its first release run (commit 7b0a9b6) signed off the partition and
-stopped at the top's global route, where the router had dropped the clock
-rule on a tap net. The cause was the rule nets' pins beside the M6 and M7
-supply straps, and the reroute that was meant to restore the rule rerouted
-nothing (`runs/rule_drop.rst`). With those pins kept clear (commit
-dc53eb2), the first global route keeps the rule on every net without a
-drop at both levels, in under a minute against 21 minutes with drops.
-The third release run, of commit dc53eb2 (`runs/release_1_2_attempt.rst`),
-signed off the partition (setup +8.3 ps, hold +5.6 ps, skew 34.1 ps at
-SS) and missed the top's sign-off on one item: static IR drop on VSS
-reads 1.640% against 1.6%, at the partition's clock gate
-`u_pf_clock_gate/u_icg`. Every other check of the top passed, with setup
-+7.6 ps, hold +3.1 ps, clock skew 33.8 ps at SS and the clock rule kept on
-all 69 of its nets, and the top stepped 28.2 ps from global route to the
-routed database against 67.7 ps before. Release 1.2 is therefore not
-released, and release 1.1 stays the signed-off release. The drop was the
-row's, not the gate's: the row under the partition's halo shared a VSS
-rail that pdngen left without a via over 248 um, and the worst point off
-that row read 0.53%. The power-grid stage now keeps cells off rows beside
-such a rail (commit 7ef20f6). The fourth release run was stopped
-to keep the strap clearance from moving clock cells into those rows
-(review case P7). The fifth (commit 6aece10) stopped in the partition's
-ECO on a router-tree error of the setup repair (RSZ-0074, review case
-G4), so it is no release either. With the ECO's fallback (commit
-e30de12) run again in the same folder, the partition passed every
-design check of `signoff` (setup +9.6 ps, hold +7.5 ps, IR 0.534%), and
-a scratch top on the third run's partition (top-24) showed a clock-rule
-drop at a tap left under a strap crossing (review case G5, fixed in
-commit ff90b65 but not yet in a whole build). Release 1.2 needs a clean
-run of the current commit (`runs/release_1_2_attempt.rst`).
+Release 1.2 misses one aim of its own plan: the routed flat skew at SS is
+39.8 ps against release 1.1's 36.9 ps (limit 80 ps), while insertion fell
+from 339.6 to 335.2 ps. The latest registers are the index file's, about
+100 of them over 330 ps, and the earliest the partition's lane port
+registers at 295 ps. Leaf loads also stay unequal (review case C9). The
+static drop on the top's VSS, 1.524% against 1.6%, lies on one M2 rail
+that pdngen leaves without a via under the partition's halo; the rows
+beside it are blocked, but timing repair still put 32 cells there (review
+case G3). Release 1.1 (commit 2185ff9, `runs/release_1_1.rst`) stays
+buildable from its commit and keeps the lower flat skew.
 
-Release 1.0 (commit 7f68cfb, `runs/release_1_0.rst`) was built whole by
-`make signoff` from a clean checkout and carries the misses listed in its
-record.
+The six release runs before it are recorded in the same file: the first
+stopped on a clock-rule drop at the top, the second was stopped by hand,
+the third missed the top's IR drop (1.640%), the fourth was stopped for a
+fix, the fifth stopped in the partition's ECO (RSZ-0074) and the sixth at
+the partition's clock tree (DPL-0033). Release 1.0 (commit 7f68cfb,
+`runs/release_1_0.rst`) was built whole by `make signoff` from a clean
+checkout and carries the misses listed in its record.
 
 ## Targets and results
 
-Release 1.1's figures come from its release run (commit 2185ff9,
-`runs/release_1_1.rst`, its `signoff --record` figures in the history of
-`runs/signoff.csv`); "pass" stands where that run recorded the verdict but
-not the figure. Release 1.2's come from its third release run (commit
-dc53eb2, `runs/release_1_2_attempt.rst`), which signed off the partition
-and missed the top's IR drop; "not reached" marks the checks over both
-levels that had not ended when this table was written. "signoff" is `signoff run signoff/NAME.toml
+Both columns come from release runs: release 1.1's from commit 2185ff9
+(`runs/release_1_1.rst`, its `signoff --record` figures in the history of
+`runs/signoff.csv`), where "pass" stands where that run recorded the
+verdict but not the figure, and release 1.2's from its seventh release
+run, commit dfb1063 (`runs/release_1_2_attempt.rst`, its figures in
+`runs/signoff.csv`). "signoff" is `signoff run signoff/NAME.toml
 --record`, with extracted parasitics at SS, TT and FF and 5% OCV; the other
 entries name the make target that measured the figure.
 
-| Target | Limit | Release 1.1 (2185ff9) | Release 1.2, third release run (dc53eb2) | Measured by |
+| Target | Limit | Release 1.1 (2185ff9) | Release 1.2 (dfb1063) | Measured by |
 | --- | --- | --- | --- | --- |
 | Consume latency, prefetched WQE | at most 7 cycles | 6 | 6 | bench, `test=latency` |
 | Throughput, lanes on distinct banks | 4.0 WQEs a cycle | 4.000 | 4.000 | bench, `test=distinct` |
@@ -93,23 +74,24 @@ entries name the make target that measured the figure.
 | Refill rate | at least 2.0 WQEs a cycle | 2.000 | 2.000 | bench, `test=refill` |
 | Bench runs | all pass | pass on the RTL and the final netlists of both levels | pass on the RTL and the final netlists of both levels | bench, gatesim (signoff) |
 | Mutants caught | bars of `signoff` | pass at both levels | partition 28 of 30 (control 18 of 20), top 30 of 30 (control 17 of 20) | mutants (signoff) |
-| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup +7.0 ps, hold +5.6 ps | setup +8.3 ps, hold +5.6 ps | signoff |
-| Clock, srq_pf alone | 50 ps spread, 60 ps slew at TT | pass | latency 216.1 ps, skew 34.1 ps at SS, slew 48.7 ps at TT, port skew 17.0 ps | signoff |
-| Static IR drop, srq_pf | 0.8% at the peak workload | pass, 26.5 mW | worst rail 0.534%, 26.1 mW | signoff |
+| Setup and hold, srq_pf | 1.25 ns, every mode, SS to FF | setup +7.0 ps, hold +5.6 ps | setup +9.6 ps, hold +7.5 ps | signoff |
+| Clock, srq_pf alone | 50 ps spread, 60 ps slew at TT | pass | latency 215.4 ps, skew 31.0 ps at SS, slew 46.8 ps at TT, port skew 16.1 ps | signoff |
+| Static IR drop, srq_pf | 0.8% at the peak workload | pass, 26.5 mW | VDD_PF 0.534%, VSS 0.438%, 26.1 mW | signoff |
 | Routing and decks, srq_pf | no violation | pass | routing, DRC, LVS and equivalence pass | signoff |
-| Setup and hold, srq_top | 1.25 ns, every mode, SS to FF | setup +5.3 ps, hold +5.1 ps | setup +7.6 ps, hold +3.1 ps | signoff |
-| Clock, srq_top | 60 ps slew at TT | pass | slew 45.1 ps at TT; latency 316.3 ps, skew 33.8 ps at SS, port skew 14.5 ps | signoff |
-| Static IR drop, srq_top | 1.6% at the peak workload | pass, 33.0 mW | **fail**: VSS 1.640% at `u_pf_clock_gate/u_icg`, 33.2 mW | signoff |
+| Setup and hold, srq_top | 1.25 ns, every mode, SS to FF | setup +5.3 ps, hold +5.1 ps | setup +12.3 ps, hold +5.0 ps | signoff |
+| Clock, srq_top | 60 ps slew at TT | pass | slew 38.3 ps at TT; latency 315.7 ps, skew 36.6 ps at SS, port skew 10.5 ps | signoff |
+| Static IR drop, srq_top | 1.6% at the peak workload | pass, 33.0 mW | VSS 1.524% at `clock_balance9121`, VDD 0.249%, VDD_PF 0.321%, 33.3 mW | signoff |
 | Routing and decks, srq_top | no violation | pass | routing, DRC, LVS and equivalence pass | signoff |
-| IR drop summed over both levels | 3% at 1.25 times the peak workload | worst VSS 1.162% | not reached | `make check-ir-sum` |
-| RAM power | R8 | pass | not reached | `make check-ram-power` |
-| Clock insertion and skew over both levels, routed | 350 ps and 80 ps | 339.6 and 36.9 ps at SS | 333.5 and 37.2 ps at SS, 266.0 and 34.1 ps at TT, 233.1 and 37.3 ps at FF | `make check-flat-clock` |
-| The same at the clock-tree stage | 350 ps and 80 ps | 326.2 and 34.8 ps at SS | 340.1 and 40.0 ps at SS, 271.5 and 41.1 ps at TT, 235.4 and 42.5 ps at FF | `make check-flat-clock CHECK_STAGE=6_1_cts` |
-| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | hold +4.6 ps (FF, scan shift), +5.1 ps in func; L3 6.4 ps after L2 at SS (0 to 20); queue to RAM +7.0 ps | setup +7.6 ps, hold +5.0 ps in every mode; L3 15.5 ps after L2 at SS; queue to RAM +24.8 ps | `make check-flat-timing` |
-| Flat utilization, SLVT share | 53%, at most 35% | 53.0%, 22.6% of 78,797 cells | 53.0%, 23.1% of 78,672 cells | `make check-area` |
-| Die area | 43,900 to 45,600 um2 | 45,070 um2 | not reached | signoff goals |
+| IR drop summed over both levels | 3% at 1.25 times the peak workload | worst VSS 1.162% | worst VSS 1.905% | `make check-ir-sum` |
+| RAM power | R8 | pass | pass | `make check-ram-power` |
+| Clock insertion and skew over both levels, routed | 350 ps and 80 ps | 339.6 and 36.9 ps at SS | 335.2 and **39.8 ps** at SS (worse than 1.1), 262.9 and 32.0 ps at TT, 229.3 and 34.5 ps at FF | `make check-flat-clock` |
+| The same at the clock-tree stage | 350 ps and 80 ps | 326.2 and 34.8 ps at SS | 341.3 and 41.9 ps at SS, 272.6 and 42.3 ps at TT, 236.4 and 43.5 ps at FF | `make check-flat-clock CHECK_STAGE=6_1_cts` |
+| Setup and hold over both levels | 1.25 ns, every mode, SS and FF | hold +4.6 ps (FF, scan shift), +5.1 ps in func; L3 6.4 ps after L2 at SS (0 to 20); queue to RAM +7.0 ps | setup +9.6 ps, hold +5.0 ps in every mode; L3 12.1 ps after L2 at SS; queue to RAM +22.4 ps | `make check-flat-timing` |
+| Flat utilization, SLVT share | 53%, at most 35% | 53.0%, 22.6% of 78,797 cells | 53.0%, 23.0% of 78,685 cells | `make check-area` |
+| Die area | 43,900 to 45,600 um2 | 45,070 um2 | 45,070 um2 | signoff goals |
 | Scan shift, reset, power-down, BIST | every chain, no unknown, all 13 RAMs | pass | pass | `make check-scan`, `check-reset`, `check-power-down`, `check-bist` |
-| Hand-off views | read back | pass | not reached | `make handoff-readback` |
+| Clock rule on the tree's upper nets | every rule net on M6 and M7 at its rule | not run (the check came later) | 25 and 69 nets, pass | `make check-clock-rule` |
+| Hand-off views | read back | pass | pass, 28 views in 16 sessions | `make handoff-readback` |
 
 The planned size was first about 50,000 placed cells. The index file keeps
 about 80 bits of state with their own next-state and compare logic for each
@@ -139,8 +121,10 @@ also needs the Debian package `rumur`. Build outputs go to `build/`.
 | `make check-floorplan` | floorplan and scan targets on the placed levels |
 | `make index-file-synth` | the index file alone against its grant budget |
 
-`make signoff` ran whole from a clean checkout of 2185ff9 for release 1.1
-with no manual step (19 passed, 0 failed), and of 7f68cfb for release 1.0,
+`make signoff` ran whole from a clean checkout of dfb1063 for release 1.2
+with no manual step (20 passed, 0 failed, 3 h 27 min at 8 threads with
+`SIGNOFF_JOBS=6`), of 2185ff9 for release 1.1 (19 passed, 0 failed), and
+of 7f68cfb for release 1.0,
 with one manual step where the partition's ECO was stopped
 (`runs/release_1_0.rst`). Runs pf-24 and top-23 ran `make handoff`, then
 `signoff` and each check below, by hand in the working build folder. A
