@@ -13,22 +13,21 @@ ring frame are specified in *Carnallite-SRQ interface*, and the design in
 *Carnallite-SRQ specification*. This manual gives what the chip's top
 level needs to place, connect, power, time and test the block.
 
-The current release is release 1.1, commit 2185ff9: ``make signoff``
+The current release is release 1.2, commit dfb1063: ``make signoff``
 from a clean checkout beside the locked limits built both levels, both
-read SIGNOFF PASS, and every project check passed (19 steps, run record
-*Release run 1.1*). Runs pf-24 and top-23 were built with the same scripts
-(commit baef732) by ``make handoff`` in the working build folder, also
-signed off at both levels, and measured figures in this manual come from
-those runs unless the release run or another run is named. The release
-run's own figures are: setup +7.0 ps and hold +5.6 ps in the partition,
-setup +5.3 ps and hold +5.1 ps at the top, and flat clock insertion
-339.6 ps with 36.9 ps of skew at SS. Release 1.0 (``make signoff`` of
-commit 7f68cfb) is the earlier release, whose misses are listed in its run
-record. Release 1.2, with a rebuilt clock tree, is not yet released: its
-release runs (run record *Release runs of 1.2*) signed off the partition,
-and the one that reached the top's sign-off missed it on static IR drop
-at one row under the partition, since fixed in the power grid, so the
-clock section below gives release 1.1's tree.
+read SIGNOFF PASS, and every project check passed (20 steps, run record
+*Release runs of 1.2*, *Seventh release run*). Its figures are setup
++9.6 ps and hold +7.5 ps in the partition, setup +12.3 ps and hold
++5.0 ps at the top, and flat clock insertion 335.2 ps with 39.8 ps of
+skew at SS. It rebuilds the clock tree of release 1.1; its flat skew at
+SS is 2.9 ps above release 1.1's (36.9 ps), which its own plan does not
+allow, and the record gives the cause. Release 1.1 (commit 2185ff9, run
+record *Release run 1.1*) and release 1.0 (commit 7f68cfb) are the
+earlier releases. This paragraph's figures and the clock section's come
+from release 1.2's release run. Other measured figures in this manual
+come from runs pf-24 and top-23 (release 1.1's scripts, commit baef732,
+built by ``make handoff`` in the working build folder) unless a run is
+named, and were not measured again on release 1.2.
 
 Hand-off views
 --------------
@@ -205,35 +204,41 @@ hold. The top's tree runs from the ``clk`` pin to the partition's clock
 gate and the top's registers, and the partition's tree from its own clock
 pin, so the partition's registers sit behind both.
 
-Release 1.1's trees are built by script. BUFx24 repeaters about every
-100 um carry ``clk`` to the partition's clock gate (ICGx5) beside its pin.
-In each level an H-tree of three levels of BUFx24 ends in taps of up to
-eight loads, which are clock gates and, for registers without an enable,
-matching buffers; each of those drives one or two BUFx12f leaves within
-30 um, and a leaf up to 48 registers within 50 um, so every register sits
-one leaf below a gate. Each RAM clock pin has a leaf of its own. BUFx2
-cells ahead of early gates bring every group's mean within 12 ps of the
-latest, and the top's registers are delayed at its root to the
+Release 1.2's trees are built by script (*Carnallite-SRQ
+specification*, *Clock*). Two BUFx24 repeaters carry ``clk`` over 169 um
+to the partition's clock gate (ICGx5) beside its pin. In each level every
+register sits one leaf below a clock gate or, for registers without an
+enable, a matching buffer; leaves hold registers within about 25 um and
+are sized by load (BUFx8, BUFx12f or BUFx16f), and each RAM column has a
+leaf of its own on its nearest tap. The gates, matching buffers and RAM
+leaves hang from taps of at most 12 loads, taps from branches of at most
+four buffers, all at one depth, in a tree of BUFx24 cells. BUFx2 cells
+ahead of early gates bring every group's mean within 12 ps of the latest,
+and the top's registers are delayed at its root to 14 ps ahead of the
 partition's mean. The nets from the root to the taps and the top's trunk
-are routed on M6 and M7 at three times the width and twice the spacing
-(0.096 and 0.064 um); the
-nets below the taps are routed as signal nets. Release 1.1's run measured
-339.6 ps of insertion and 36.9 ps of skew over both levels at SS (326.2
-and 34.8 ps at the clock-tree stage); the table gives runs pf-24 and
-top-23, built with the same scripts. Leaf loads were not recorded for
-release 1.1 (0.5 to 30 fF by design review case C9). The rebuilt tree of
-release 1.2 is described in *Carnallite-SRQ specification*, *Clock*, and
-is not yet released.
+(25 nets in the partition, 69 at the top) are routed on M6 and M7 at
+three times the width and twice the spacing (0.096 and 0.064 um); the nets
+below the taps are routed as signal nets.
+
+In the release run the partition's 192 register leaves load 0.6 to
+37.5 fF (median 15.0 fF) and its six RAM leaves 51.1 to 51.4 fF; the
+top's 365 register leaves load 3.2 to 30.3 fF (median 9.7 fF) and its RAM
+leaf 25.4 fF (clock-tree stage report, read after global route). The
+worst register clock slew is 46.8 ps in the partition and 38.3 ps at the
+top, at TT (``signoff``).
 
 =====================================================  ===============  =====================================
-Figure                                                 Limit            As built
+Figure                                                 Limit            As built (release run of 1.2)
 =====================================================  ===============  =====================================
-Insertion, ``clk`` pin to registers, both levels, SS   350 ps           342.9 ps (``make check-flat-clock``)
-Skew over both levels, SS                              80 ps            41.7 ps
-Insertion and skew at TT and FF                                         276.7 and 42.3 ps, 242.9 and 43.8 ps
-Insertion behind ``clk`` in the timing models          as built         top registers 289.8 to 330.1 ps at SS,
-                                                                        227.1 to 262.0 ps at TT, 193.7 to
-                                                                        225.6 ps at FF (``make handoff``)
+Insertion, ``clk`` pin to registers, both levels, SS   350 ps           335.2 ps (``make check-flat-clock``)
+Skew over both levels, SS                              80 ps            39.8 ps
+Insertion and skew at TT and FF                                         262.9 and 32.0 ps, 229.3 and 34.5 ps
+The same at the clock-tree stage, SS                                    341.3 and 41.9 ps
+Insertion behind ``clk``, top registers                as built         298.6 to 335.2 ps at SS, 194.8 to
+                                                                        224.5 ps at FF (final stage's clock
+                                                                        report)
+Insertion behind ``clk``, partition registers          as built         292.4 to 323.4 ps at SS, 206.7 to
+                                                                        228.0 ps at FF (the same report)
 =====================================================  ===============  =====================================
 
 The integrator's tree must deliver ``clk`` to the pin as a clock net with

@@ -807,7 +807,11 @@ pins are on M7, and the top joins them from M8.
 
 The top's straps stop 1 um short of the partition, so a top row that
 reaches into that halo has one rail without vias. Such rows, one below and
-one above the partition, take no cells.
+one above the partition, take no cells. The power-grid stage also blocks
+the rows on both sides of any M2 rail stretch of more than 16.2 um (three
+strap pitches) without a via to M3; under the partition that is the VSS
+rail at y 50.76 um. Global placement keeps such rows empty, but timing
+repair may still place cells in them.
 
 The RAM load is counted at 1.5 mW for each ``fakeram_256x128`` and 0.5 mW for
 each other RAM, 14.0 mW in the partition and 0.5 mW in the top. The kit's
@@ -905,9 +909,9 @@ one load. A leaf of 45 fF needs about 60 registers of one gate within 25 um,
 and the placer spreads each gate's registers among other logic (the write
 gate of a bank drives 137 registers over 164 by 55 um). The band that the
 tree meets is therefore set by the span: leaves of 0.6 to 37.5 fF with a
-median of 15.0 fF in the partition and 1.3 to 30.5 fF with a median of
-9.5 fF at the top, and leaf slew of at most 37.5 ps at SS (runs pf-25 and
-clk-ttop2 at the clock-tree stage).
+median of 15.0 fF in the partition and 3.2 to 30.3 fF with a median of
+9.7 fF at the top, and leaf slew of at most 37.5 ps at SS (release 1.2's
+release run, the clock-tree stage's report read after global route).
 
 Each RAM column, the RAMs whose clock pins face one channel within 12 um,
 hangs from one leaf of its own (BUFx16f for one RAM, BUFx24 for two), on the
@@ -946,7 +950,11 @@ an edge at its last congestion iteration. After the tree's placement,
 every cell with a pin on a rule net within 0.35 um of an M6 or M7 strap
 is therefore moved to the nearest free sites, within 8 um and ten rows,
 where its pins on rule nets are clear, so taps, branches, gates and
-balance buffers may stand up to that far from their computed places. The
+balance buffers may stand up to that far from their computed places. A
+cell with no such free place goes to the nearest clear place that no
+other rule cell, fixed cell or blockage takes, and legalization moves the
+other cells aside; a cell with no clear place at all stays and is
+reported. The
 global-route stage stops if the router dropped the rule on any net, if a
 rule net runs off M6 and M7 for more than ten gcells, or if one has no
 guide on M6 or M7 while its guides span more than ten gcells.
