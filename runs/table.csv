@@ -168,3 +168,11 @@ release run 5 6aece10,srq_pf,cts,2.9,0.0,2.9,7.7,,,32568,4322.3,release_1_2_atte
 release run 5 6aece10,srq_pf,grt,-15.5,-135.4,-15.5,8.6,,,33149,4393.4,release_1_2_attempt.rst
 release run 5 6aece10,srq_pf,route,-43.0,-456.2,-43.0,4.1,,,33149,4393.4,release_1_2_attempt.rst
 release run 5 e30de12 ECO,srq_pf,final,9.6,0.0,9.6,7.5,,0,,,release_1_2_attempt.rst
+release run 7 dfb1063,srq_pf,cts,2.9,0.0,2.9,7.7,,,32568,4322.3,release_1_2_attempt.rst
+release run 7 dfb1063,srq_pf,grt,-15.5,-135.4,-15.5,8.6,,,33149,4393.4,release_1_2_attempt.rst
+release run 7 dfb1063,srq_pf,route,-43.0,-456.2,-43.0,4.1,,,33149,4393.4,release_1_2_attempt.rst
+release run 7 dfb1063,srq_pf,final,9.6,0.0,9.6,7.5,,0,,,release_1_2_attempt.rst
+release run 7 dfb1063,srq_top,cts,14.0,0.0,14.0,1.5,,,45088,5971.9,release_1_2_attempt.rst
+release run 7 dfb1063,srq_top,grt,3.8,0.0,3.8,5.0,,,45330,6004.9,release_1_2_attempt.rst
+release run 7 dfb1063,srq_top,route,2.4,0.0,2.4,1.5,,,45330,6004.9,release_1_2_attempt.rst
+release run 7 dfb1063,srq_top,final,12.3,0.0,12.3,5.0,,0,,,release_1_2_attempt.rst
