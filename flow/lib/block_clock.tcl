@@ -81,6 +81,55 @@ proc repeat_clock_path {iterm spacing name} {
   }
 }
 
+# the gap at the slow corner, in ps, by which the partition's registers stand later than the top's
+# registers and the routing allowance together
+proc block_gap {block internal allowance} {
+  set top [dict get [register_latencies] clk slow]
+  set pin [dict get [pin_arrival $block/clk clk] slow]
+  set partition [expr {$pin + [lindex [dict get $internal slow] 1]}]
+  return [expr {$partition - $allowance - [lindex $top 1]}]
+}
+
+# The coarse balance leaves the gap anywhere within about 8 ps of zero, since one balance buffer
+# moves it by about 15 ps. In the seventh release run of release 1.2 it ended at -6.3 ps, the top's
+# registers that much later than their aim, and the flat spread at SS was 39.8 ps where the top's
+# own spread was 36.6 ps: the partition's earliest registers set the span's low end. With the gap
+# negative the partition's clock is late by too little, so the repeater at the far end of the long
+# net from the clock port to the partition's gate, which drives that net, takes the size among
+# the trim masters that brings the gap nearest zero.
+set block_trim_tolerance_ps 2.0
+set block_trim_masters {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+
+proc trim_block_path {block gate internal allowance gap} {
+  if {$gap >= -$::block_trim_tolerance_ps} {
+    puts [format "clock trim: gap %.1f ps, no trim" $gap]
+    return
+  }
+  # the gate's input repeaters: the first beside the gate, the second at the far end of the long net
+  set near [clock_driver [$gate findITerm CLK]]
+  set far [clock_driver [$near findITerm A]]
+  set kept [[$far getMaster] getName]
+  set best [list [expr {abs($gap)}] $kept $gap]
+  foreach name $::block_trim_masters {
+    if {$name eq $kept} continue
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "clock trim: no master $name"
+    }
+    $far swapMaster $master
+    estimate_parasitics -placement
+    set trial [block_gap $block $internal $allowance]
+    puts [format "clock trim: %s as %s, gap %.1f ps" [$far getName] $name $trial]
+    if {abs($trial) < [lindex $best 0]} {
+      set best [list [expr {abs($trial)}] $name $trial]
+    }
+  }
+  $far swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  estimate_parasitics -placement
+  puts [format "clock trim: %s kept as %s, gap %.1f ps (%.1f ps before)" [$far getName] [lindex $best 1] \
+    [lindex $best 2] $gap]
+}
+
 # Delay the top's registers, or the partition's gate, until the top's registers stand the level's
 # routing allowance (block_routing_allowance_ps, 0 unless set) ahead of the partition's at the slow
 # corner. The tree builder cannot see the partition's internal insertion behind its gate.
@@ -108,9 +157,14 @@ proc balance_block_clock {block gate} {
     puts [format "clock balance %d: top registers %.1f ps, partition pin %.1f ps, partition registers %.1f ps, gap %.1f ps beyond the allowance of %.1f ps" \
       $step [lindex $top 1] $pin $partition $gap $allowance]
 
-    # a buffer moves the gap by about 20 ps, so a change of sign ends the balance
+    # a buffer moves the gap by about 15 ps, so a change of sign ends the coarse balance, and the
+    # trim below takes the rest
     if {abs($gap) < 8.0 || $gap * $last_gap < 0.0} {
-      return
+      # a gap above the tolerance takes one more balance buffer at the top and is then trimmed
+      if {$gap <= $::block_trim_tolerance_ps} {
+        trim_block_path $block $gate $internal $allowance $gap
+        return
+      }
     }
     set last_gap $gap
     if {$gap > 0} {
