@@ -679,7 +679,7 @@ routed run.
 
 Cases R1 to R4 came up in the routed runs of the rebuilt tree (run pf-25,
 the top's trial top-26 and the release 1.2 build; ``runs/clock_tree_1_2.rst``
-and ``runs/release_1_2_build.rst``), and cases G1 to G5 in the release
+and ``runs/release_1_2_build.rst``), and cases G1 to G6 in the release
 runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
 *Global-route estimate against the routed extraction*).
 
@@ -815,6 +815,20 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        307e8b8 the fallback keeps clear of fixed cells too; on that
        run's placed partition it then moved 72 of 74 cells and left 2,
        as the third release run did, and legalization passed
+   * - G6
+     - The seventh release run's routed flat skew at SS is 39.8 ps, 2.9 ps
+       above release 1.1's 36.9 ps, which release 1.2's plan does not
+       allow. The top's balance at its root moves in BUFx2 steps of about
+       15 ps and stopped 6.3 ps past its aim, and the top's late index
+       registers (335.2 ps) and the partition's early port registers
+       (295.4 ps) set the span.
+     - moderate
+     - Trim the last step: size the repeater that drives the long net to
+       the partition's gate for the least gap (commit 10780f6).
+     - open: on scratch top skew-1 (the release run's partition) the gap
+       went from -6.3 to -1.5 ps and the flat skew to 36.2 ps at SS, with
+       flat setup and hold unchanged; part of that gain is the route's
+       variation, and the change has had no clean build or sign-off run
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

@@ -497,3 +497,54 @@ Against the aims of release 1.2:
   database (third run: 28.2 ps); the partition lost 27.5 ps, as above.
 - C9 stays open: leaf loads of 0.6 to 37.5 fF (partition) and 3.2 to
   30.3 fF (top) against the plan's band.
+
+Scratch top skew-1: a finer balance at the top's root
+-----------------------------------------------------
+
+Cause of the seventh run's flat skew, read from its clock-tree log: the
+top's registers are delayed at the root in whole BUFx2 steps of about
+15 ps until they stand the routing allowance (14 ps) ahead of the
+partition's at the slow corner, and the balance stops within 8 ps of
+that aim or on a change of sign. It stopped at a gap of -6.3 ps, the
+top's registers 6.3 ps later than aimed. Since the flat skew is the span
+of both levels together, the top's late tail (the index file's registers
+up to 335.2 ps) and the partition's early port registers (295.4 ps) set
+it.
+
+Change (commit 10780f6): after the coarse balance, the repeater that
+drives the long net from the clock port to the partition's gate takes the
+size among BUFx24, BUFx16f, BUFx12f, BUFx10 and BUFx8 that brings the gap
+nearest zero; a gap above 2 ps first takes one more balance buffer.
+
+Trial: the top's stages from the clock tree to the final database, run by
+``make top-final`` with this change in a scratch checkout of commit
+7ba4d59 (the same flow scripts as dfb1063), on the seventh run's partition and placed top (stamps of the
+earlier stages kept), from 06:33 UTC on 24 December 2026. The trim kept
+BUFx10 (BUFx16f -8.5 ps, BUFx12f -8.6 ps, BUFx10 -1.5 ps, BUFx8 +4.6 ps).
+
+================================  ========================  ========================
+Top, flow (setup / hold, ps)      Seventh release run       skew-1
+================================  ========================  ========================
+Clock tree                        +14.0 / +1.5              +14.0 / +1.5
+Global route                      +3.8 / +5.0               -0.1 / +5.1
+Routed                            +2.4 / +1.5               -12.3 / +0.1
+Final                             +12.3 / +5.0              +11.7 / +5.0
+================================  ========================  ========================
+
+``make check-flat-clock`` on the scratch top and the run's partition (own
+output folder): insertion 330.6 ps and skew 36.2 ps at SS (seventh run
+335.2 and 39.8 ps; release 1.1 339.6 and 36.9 ps), 260.6 and 32.1 ps at
+TT, 227.3 and 34.4 ps at FF. ``make check-flat-timing``: setup +9.6 ps,
+hold +5.0 ps in every mode, queue to RAM +22.4 ps, the L3 registers
+10.6 ps after the L2 registers at SS.
+
+Matched register by register, the top's clk registers came 2.8 ps
+earlier on the mean and the partition's 1.0 ps earlier, so the top moved
+1.8 ps toward its aim against the partition, where the trim meant 4.8 ps
+at the clock-tree stage's estimate. The top's own spread fell from 36.6
+to 35.4 ps, its latest registers (``u_index/group[0]``, ``srq[2]``) 5.3 ps
+earlier. The gain of 3.6 ps in flat skew is therefore part trim and part
+the route's variation from run to run, which this single trial does not
+separate. The top's global-route branch slew at the gate's near repeater
+rose from 109.3 to 119.9 ps at SS (estimate), since a BUFx10 drives the
+long net.

@@ -45,7 +45,12 @@ static drop on the top's VSS, 1.524% against 1.6%, lies on one M2 rail
 that pdngen leaves without a via under the partition's halo; the rows
 beside it are blocked, but timing repair still put 32 cells there (review
 case G3). Release 1.1 (commit 2185ff9, `runs/release_1_1.rst`) stays
-buildable from its commit and keeps the lower flat skew.
+buildable from its commit and keeps the lower flat skew. Since the
+release, commit 10780f6 trims the top's balance at its root by sizing the
+repeater on the partition's clock path; on a scratch top with the release
+run's partition the flat skew read 36.2 ps at SS (*Scratch top skew-1* in
+the same record). It has had no clean build or sign-off run, so `make
+signoff` of the current commit is not release 1.2.
 
 The six release runs before it are recorded in the same file: the first
 stopped on a clock-rule drop at the top, the second was stopped by hand,
