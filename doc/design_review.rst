@@ -828,7 +828,10 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
      - open: on scratch top skew-1 (the release run's partition) the gap
        went from -6.3 to -1.5 ps and the flat skew to 36.2 ps at SS, with
        flat setup and hold unchanged; part of that gain is the route's
-       variation, and the change has had no clean build or sign-off run
+       variation. The top's sign-off of skew-1 passed every design check
+       (hold +4.2 ps, skew 35.3 ps), and failed only ``levels`` and
+       ``record``, which need the partition's run in the same folder. The
+       change has had no clean build
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

@@ -548,3 +548,20 @@ the route's variation from run to run, which this single trial does not
 separate. The top's global-route branch slew at the gate's near repeater
 rose from 109.3 to 119.9 ps at SS (estimate), since a BUFx10 drives the
 long net.
+
+``signoff run signoff/srq_top.toml -j 7`` on skew-1 (own output folder,
+no ``--record``) read SIGNOFF FAIL with 28 checks passed. The two failures
+come from the scratch folder, not the design:
+
+- ``levels``: "no run of its own has judged this GDS" for srq_pf. The
+  partition's sign-off run is in the release run's folder, not beside
+  this one.
+- ``record``: the top's power read 7.1 mW against the recorded 33.3 mW,
+  and VDD_PF read 0%. The partition's power run was missing here for the
+  same reason.
+
+Every design check passed: setup +11.7 ps at SS and hold +4.2 ps at FF,
+clock latency 312.8 ps and skew 35.3 ps at SS, clock slew 36.4 ps at TT,
+port skew 11.0 ps, IR drop on VSS 1.407% (9.85 mV at
+``clock_balance9121``, on the unfed rail; release run 1.524%), and
+routing, DRC, LVS and equivalence.
