@@ -5,6 +5,7 @@ module config_regs #(
   input  logic        rst_n,
 
   input  logic        access_valid,
+  input  logic        access_request,
   input  logic        access_write,
   input  logic [11:0] access_address,
   input  logic [31:0] access_wdata,
@@ -65,6 +66,7 @@ module config_regs #(
   logic [31:0]   local_rdata;
   logic          local_error;
   logic          bist_write;
+  logic          abandon;
 
   // address decode
   assign local_space = request_address[11:2] == 10'd0;
@@ -93,6 +95,12 @@ module config_regs #(
   // local registers
   assign bist_write = request_write & (request_address[1:0] == 2'd3) & request_wdata[0];
 
+  // the power controller takes the start at the edge that checks bist_allowed
+  assign bist_request = (state == ACCESS_DECODE) & access_request & local_space & bist_write & bist_allowed;
+
+  // a ring reset drops the request, and an access not yet performed is abandoned
+  assign abandon = !access_request;
+
   always_comb begin
     local_rdata = 32'd0;
     local_error = 1'b0;
@@ -118,14 +126,12 @@ module config_regs #(
     if (!rst_n) begin
       state <= ACCESS_IDLE;
       lane_enable <= 1'b0;
-      bist_request <= 1'b0;
       access_rdata <= 32'd0;
       access_status <= 2'd0;
       request_write <= 1'b0;
       request_address <= 12'd0;
       request_wdata <= 32'd0;
     end else begin
-      bist_request <= 1'b0;
       case (state)
         ACCESS_IDLE: begin
           if (access_valid) begin
@@ -136,15 +142,15 @@ module config_regs #(
           end
         end
         ACCESS_DECODE: begin
-          if (local_space) begin
+          if (abandon) begin
+            state <= ACCESS_IDLE;
+          end else if (local_space) begin
             access_rdata <= local_rdata;
             access_status <= local_error ? STATUS_ERROR : STATUS_DONE;
             if (request_write & (request_address[1:0] == 2'd1))
               lane_enable <= request_wdata[0];
-            if (bist_write & bist_allowed) begin
+            if (bist_write & bist_allowed)
               lane_enable <= 1'b0;
-              bist_request <= 1'b1;
-            end
             state <= ACCESS_DONE;
           end else if (srq_space & srq_present) begin
             state <= ACCESS_SRQ;
@@ -161,6 +167,8 @@ module config_regs #(
             access_rdata <= reg_rdata;
             access_status <= reg_error ? STATUS_ERROR : STATUS_DONE;
             state <= ACCESS_DONE;
+          end else if (abandon) begin
+            state <= ACCESS_IDLE;
           end
         end
         ACCESS_CONTEXT: begin
@@ -168,6 +176,8 @@ module config_regs #(
             access_rdata <= map_space ? {16'd0, map_read[6], 9'd0, map_read[5:0]} : context_half;
             access_status <= STATUS_DONE;
             state <= ACCESS_DONE;
+          end else if (abandon) begin
+            state <= ACCESS_IDLE;
           end
         end
         default: begin

@@ -144,18 +144,22 @@ module index_file
   end
 
   // doorbell capture at the pins
+  logic        db_open;
   logic        db_held_valid;
   logic [5:0]  db_held_srq;
   logic [15:0] db_held_pi;
 
+  // ready falls as the core reset asserts, so that no doorbell is taken at the edge that resets it
+  assign db_ready = db_open & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      db_ready <= 1'b0;
+      db_open <= 1'b0;
       db_held_valid <= 1'b0;
       db_held_srq <= 6'd0;
       db_held_pi <= 16'd0;
     end else begin
-      db_ready <= 1'b1;
+      db_open <= 1'b1;
       db_held_valid <= db_valid & db_ready;
       if (db_valid & db_ready) begin
         db_held_srq <= db_srq;
@@ -596,8 +600,10 @@ module index_file
           reg_state <= REG_IDLE;
         end
         REG_WAIT: begin
-          // a write that clears enable or error waits for the burst to end
-          if (!(reg_wait & reg_busy_srq))
+          // a write that clears enable or error waits for the burst to end, unless it is abandoned
+          if (!reg_valid)
+            reg_state <= REG_IDLE;
+          else if (!(reg_wait & reg_busy_srq))
             reg_state <= REG_WRITE;
         end
         default: begin

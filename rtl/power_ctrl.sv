@@ -139,8 +139,11 @@ module power_ctrl (
         end
         POWER_RUN: begin
           count <= 4'd0;
-          if (bist_request)
+          if (bist_request) begin
+            bist_done <= 1'b0;
+            bist_fail <= 1'b0;
             state <= POWER_BIST_DRAIN;
+          end
           else if (sleep_request)
             state <= POWER_DRAIN;
         end
@@ -156,8 +159,6 @@ module power_ctrl (
         POWER_BIST_DRAIN: begin
           if (drained) begin
             bist_busy <= 1'b1;
-            bist_done <= 1'b0;
-            bist_fail <= 1'b0;
             state <= POWER_BIST_START;
           end
         end
@@ -198,9 +199,10 @@ module power_ctrl (
   assign map_hold = (state == POWER_WAKE_RESET) | (state == POWER_WAKE_COPY);
   assign map_live = (state == POWER_RUN) | (state == POWER_DRAIN) | (state == POWER_BIST_DRAIN);
 
-  // scan holds the partition open, clocked and under the top reset; outside test mode the
-  // partition's reset also follows the top's, which asserts before the release register is reset
-  assign clamp_open = clamp_q | test_mode;
+  // scan holds the partition open, clocked and under the top reset. Outside test mode the clamps
+  // close and the partition's reset asserts with the top's reset, ahead of the edge that resets
+  // their registers, so that no port takes a transfer at that edge.
+  assign clamp_open = (clamp_q & rst_n) | test_mode;
   assign pf_clock_enable = clock_q | test_mode;
   assign pf_rst_n = test_mode ? rst_n : (release_q & rst_n);
 

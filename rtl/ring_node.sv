@@ -10,6 +10,7 @@ module ring_node (
   input  logic        clk,
   input  logic        rst_n,
   output logic        access_valid,
+  output logic        access_request,
   output logic        access_write,
   output logic [11:0] access_address,
   output logic [31:0] access_wdata,
@@ -151,16 +152,19 @@ module ring_node (
     .q   (request_sync)
   );
 
+  // an access that finishes after a ring reset dropped its request is not acknowledged, since the
+  // acknowledge would answer the next request
   always_ff @(posedge clk) begin
     if (!rst_n)
       acknowledge <= 1'b0;
-    else if (access_done)
+    else if (access_done & request_sync)
       acknowledge <= 1'b1;
     else if (!request_sync)
       acknowledge <= 1'b0;
   end
 
   assign access_valid = request_sync & !acknowledge;
+  assign access_request = request_sync;
   assign access_write = tx_data[55];
   assign access_address = {tx_data[51:48], tx_data[47:40]};
   assign access_wdata = tx_data[39:8];

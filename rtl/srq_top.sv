@@ -192,6 +192,7 @@ module srq_top #(
 
   // register access
   logic         access_valid;
+  logic         access_request;
   logic         access_write;
   logic [11:0]  access_address;
   logic [31:0]  access_wdata;
@@ -518,6 +519,7 @@ module srq_top #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .access_valid    (access_valid),
+    .access_request  (access_request),
     .access_write    (access_write),
     .access_address  (access_address),
     .access_wdata    (access_wdata),
@@ -559,6 +561,7 @@ module srq_top #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .access_valid   (access_valid),
+    .access_request (access_request),
     .access_write   (access_write),
     .access_address (access_address),
     .access_wdata   (access_wdata),

@@ -2767,12 +2767,12 @@ module srq_tb;
     bist_sleep_timing();
   endtask
 
-  // A sleep requested during BIST is served when BIST ends. The lanes' ready falls three edges after
-  // the edge that performs the BIST write. The power controller leaves its working state at the next
-  // edge and ends the drain 16 edges later, pf_mbist starts two edges after that, March C- takes 2,560
-  // edges and its compare pipeline two more, the power controller leaves BIST the edge after done,
-  // and the sleep drain takes 17 edges from there. pm_sleep_ack therefore rises 2,596 edges after
-  // ready falls. This BIST follows the first with no reset between them.
+  // A sleep requested during BIST is served when BIST ends. The power controller leaves its working
+  // state at the edge that performs the BIST write, and the lanes' ready falls three edges later. The
+  // drain ends 16 edges after that performing edge, pf_mbist starts two edges later, March C- takes
+  // 2,560 edges and its compare pipeline two more, the power controller leaves BIST the edge after
+  // done, and the sleep drain takes 17 edges from there. pm_sleep_ack therefore rises 2,595 edges
+  // after ready falls. This BIST follows the first with no reset between them.
   task automatic bist_sleep_timing();
     int ready_low;
     int ack_high;
@@ -2804,8 +2804,8 @@ module srq_tb;
     for (int s = 0; s < SRQS; s++)
       fetch_reset(s, abs_ci(s));
     $display("bist: lanes not ready from edge %0d, pm_sleep_ack high from edge %0d", ready_low, ack_high);
-    if (ack_high - ready_low != 2596)
-      fail($sformatf("bist: sleep acknowledged %0d edges after the lanes dropped ready for BIST, expected 2596",
+    if (ack_high - ready_low != 2595)
+      fail($sformatf("bist: sleep acknowledged %0d edges after the lanes dropped ready for BIST, expected 2595",
                      ack_high - ready_low));
     ring_expect(12'h002, 32'h0000_0004, "STATUS asleep after a second BIST with no reset since the first");
     sleep_exit();
