@@ -349,8 +349,10 @@ least two rising edges while the reset is low, because the registers behind
 the synchronizer reset synchronously. ``rst_n`` is shared with the AXI
 fabric, because bursts outstanding at a reset are abandoned by the block.
 
-While ``rst_n`` is asserted, ``db_ready``, ``ev_valid`` and
-``pm_sleep_ack`` are low and the lane and AXI outputs are clamped to 0.
+``db_ready`` falls and the lane and AXI outputs are clamped to 0 as
+``rst_n`` asserts, so nothing is taken at the edge that resets the logic
+behind them. ``ev_valid`` and ``pm_sleep_ack`` fall at the first rising
+edge of ``clk`` after the assertion.
 ``db_ready`` rises one edge after the internal reset ends. After the reset
 the power controller starts from its sleeping state. If the synchronized
 ``pm_sleep_req`` is high it raises ``pm_sleep_ack`` at the first edge and
@@ -362,7 +364,10 @@ that pulse alone. The lanes stay not ready until the partition has woken
 and software has set ``LANE_ENABLE``.
 
 A frame in progress when ``ring_rst_n`` is asserted is dropped and never
-returns. A frame may start at the third rising edge of ``ring_clk`` after
+returns. Its access is abandoned if the ``clk`` side has not yet performed
+it, and stays performed otherwise, so a ring master that recovers from a
+lost frame by a ring reset must read back what the frame would have
+written. A frame may start at the third rising edge of ``ring_clk`` after
 the pin rises.
 
 Configuration ring
@@ -402,7 +407,8 @@ started and read over the ring.
 #. The block drains as for a sleep, with the clamps left open, then sets
    BIST_BUSY. The test takes 2,560 cycles on the partition's twelve RAMs
    and 1,280 on the context RAM, run in parallel.
-#. Poll ``STATUS`` until BIST_DONE is 1. BIST_FAIL is 1 if any RAM failed.
+#. Poll ``STATUS`` until BIST_DONE is 1. BIST_DONE and BIST_FAIL read 0
+   from the write that starts BIST, and BIST_FAIL is 1 if any RAM failed.
 #. Every RAM has been overwritten. Reload the contexts and the QP map, then
    set ``LANE_ENABLE``. Refill stays off until then.
 

@@ -143,8 +143,8 @@ Doorbells
 ---------
 
 A doorbell is accepted when ``db_valid`` and ``db_ready`` are high and sets
-the SRQ's producer index PI to ``db_pi``. ``db_ready`` is low only while
-``rst_n`` is asserted and for one cycle after, so a doorbell is never
+the SRQ's producer index PI to ``db_pi``. ``db_ready`` is low only from the
+assertion of ``rst_n`` until one cycle after its release, so a doorbell is never
 refused in operation. A doorbell for an SRQ number at or above
 ``SRQ_COUNT`` is accepted and ignored. Doorbells are taken while the
 partition sleeps, wakes or runs BIST.
@@ -236,8 +236,9 @@ Doorbells, limit events and ring accesses continue while the partition
 sleeps and wakes. A ring map write that arrives during the map copy waits
 until the copy ends.
 
-While ``rst_n`` is asserted, ``pm_sleep_ack`` is low, the clamps are
-closed, the partition clock is stopped and the partition reset is held.
+The clamps close and the partition reset asserts as ``rst_n`` asserts. From
+the first rising edge of ``clk`` after it, and while it stays asserted,
+``pm_sleep_ack`` is low and the partition clock is stopped.
 After ``rst_n`` the power controller starts from the sleeping state. It
 raises ``pm_sleep_ack`` at the next edge if the synchronized request is high
 and stays asleep while it is, and otherwise runs the whole wake sequence
@@ -255,15 +256,19 @@ Reset             Effect
                   sleeping state. The partition registers are reset by the
                   16 clocks of partition reset in the wake that follows.
                   Lanes, doorbells, events and AXI accept nothing while it
-                  is asserted. The context RAM and the QP
+                  is asserted. ``db_ready`` falls and the lane and AXI
+                  outputs are clamped as it asserts, and ``ev_valid`` and
+                  ``pm_sleep_ack`` fall at the first rising edge of ``clk``
+                  after it. The context RAM and the QP
                   map keep their contents. A ring access that is waiting on
                   the ``clk`` side is performed after the reset ends, and a
                   write that the reset meets may be performed twice. An
                   access whose acknowledge the reset meets before the ring
                   node has taken the reply returns status 0 and data 0.
 ``ring_rst_n``    Resets the ring node on ``ring_clk``. A frame in progress is
-                  dropped, and its access may or may not have been
-                  performed. Nothing on ``clk`` is reset.
+                  dropped. Its access is abandoned if the ``clk`` side has
+                  not yet performed it, and stays performed otherwise.
+                  Nothing on ``clk`` is reset.
 Partition reset   Driven by the power controller during sleep and wake.
                   Resets every partition register, empties the lanes and the
                   refill engine, and holds the partition outputs at their
@@ -333,7 +338,8 @@ Address          Name         Access  Fields
 Every register resets to 0 with ``rst_n``, except the context words and the
 QP map, which live in the context RAM and are not reset. AWAKE is 1 while
 the partition runs with its clamps open. BIST_DONE and BIST_FAIL hold the
-result of the last BIST until the next starts.
+result of the last BIST until the write that starts the next, and read 0
+from that write until the BIST ends.
 
 The context word of an SRQ holds:
 

@@ -585,7 +585,7 @@ Start from reset
 
 ``power_ctrl`` resets to its off state, with the clamps closed, the
 partition clock stopped and the partition reset held. ``pm_sleep_ack`` is
-low while ``rst_n`` is asserted. At the first edge after the reset ends, the
+low from the first edge after ``rst_n`` asserts until the reset ends. At the first edge after the reset ends, the
 power controller raises ``pm_sleep_ack`` and stays asleep if the
 synchronized request is high, and otherwise runs the whole wake. A reset
 while VDD_PF is off therefore leaves the clamps closed, and the map copy
@@ -594,8 +594,9 @@ always runs before they open.
 Memory BIST
 ^^^^^^^^^^^
 
-A write of 1 to ``BIST`` clears ``LANE_ENABLE``. The power controller drains
-the partition as for a sleep, with the clamps left open, then sets
+A write of 1 to ``BIST`` clears ``LANE_ENABLE``, and the power controller
+takes the start at the edge that performs the write, where it also clears
+BIST_DONE and BIST_FAIL. It drains the partition as for a sleep, with the clamps left open, then sets
 BIST_BUSY and starts ``pf_mbist`` on the twelve partition RAMs in parallel
 and ``ao_mbist`` on the context RAM. March C- takes ten operations per word,
 so the test lasts 2,560 cycles in the partition and 1,280 on the context
@@ -629,14 +630,16 @@ reset, so their outputs are valid when a reset ends.
      - First transfer after it
    * - ``rst_n``
      - Resets the ``clk`` registers of the top at the next edge and puts the
-       power controller in its off state. The partition registers are reset
+       power controller in its off state. The clamps close and ``db_ready``
+       falls as the reset asserts, ahead of that edge. The partition registers are reset
        by the 16 clocks of the wake that follows, since the partition clock
        is stopped. SRQs are disabled with indices 0, events are cleared and
        ``LANE_ENABLE`` is 0. The context RAM and the map RAMs keep their
        contents.
-     - Lanes and AXI are clamped, and ``db_ready``, ``ev_valid`` and
-       ``pm_sleep_ack`` are low. Ring frames are received, and an access
-       waits until the reset ends.
+     - Lanes and AXI are clamped and ``db_ready`` is low from the assertion.
+       ``ev_valid`` and ``pm_sleep_ack`` are low from the first rising edge
+       of ``clk`` after it. Ring frames are received, and an access waits
+       until the reset ends.
      - ``db_ready`` rises one edge after the internal reset ends. Lanes
        take requests after the wake once ``LANE_ENABLE`` is set.
    * - ``ring_rst_n``
