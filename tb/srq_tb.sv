@@ -153,6 +153,7 @@ module srq_tb;
   lane_item_t lane_queue [LANES][$];
   lane_item_t lane_request [LANES];
   bit lane_present [LANES];
+  bit lanes_through_reset;
   int lane_qps [LANES][$];
   bit traffic_on;
   int lane_idle_pct;
@@ -231,6 +232,7 @@ module srq_tb;
     scan_in = '0;
     watchdog_cycles = 200000;
     traffic_on = 0;
+    lanes_through_reset = 0;
     lane_idle_pct = 0;
     doorbell_queue.delete();
     db_stream_on = 0;
@@ -295,7 +297,7 @@ module srq_tb;
 
   always @(negedge clk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (!lane_present[k] && rst_n) begin
+      if (!lane_present[k] && (rst_n || lanes_through_reset)) begin
         if (lane_queue[k].size() > 0) begin
           lane_request[k] = lane_queue[k].pop_front();
           lane_present[k] = 1;
@@ -2318,6 +2320,8 @@ module srq_tb;
     for (int s = 0; s < 16; s += 3)
       check_srq_regs(s, 1);
     reset_bypass();
+    rst_n_between_edges();
+    ring_reset_cuts();
   endtask
 
   // test_mode bypasses both reset synchronizers, so each domain leaves reset at its pin
@@ -2439,6 +2443,214 @@ module srq_tb;
     end
     #0.2 test_mode = 0;
     cycles(4);
+  endtask
+
+  // rst_n asserted between two clk edges while all four lanes and a doorbell are held valid. The
+  // lanes keep presenting through the reset, so that a ready left high at the next edge takes a request.
+  task automatic rst_n_between_edges();
+    h_lat_min = 20;
+    h_lat_max = 60;
+    h_interleave = 1;
+    for (int trial = 0; trial < 6; trial++) begin
+      real delay;
+      delay = 0.1 + trial * (period_ns - 0.25) / 5.0;
+      setup_ring(0, 3);
+      setup_ring(1, 3);
+      write_context(0);
+      write_context(1);
+      srq_ctrl(0, 1, 24);
+      srq_ctrl(1, 1, 24);
+      map_write(0, 1, 0);
+      qp_of[0] = 0;
+      lane_enable(1);
+      void'(post(0, 20));
+      wait_refill_idle(20);
+      for (int i = 0; i < 100 && req_ready != 4'hf; i++)
+        @(posedge clk);
+      if (req_ready != 4'hf)
+        fail($sformatf("bench: lanes ready %b before rst_n %0.2f ns after an edge", req_ready, delay));
+
+      // requests presented from the next falling edge, a doorbell from the one after
+      @(posedge clk);
+      #0.05;
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 3; i++)
+          lane_queue[k].push_back('{qpn: 0, exp_status: -1, exp_abs: -1});
+      lanes_through_reset = 1;
+      @(posedge clk);
+      #0.05;
+      void'(post(1, 2));
+      #(delay - 0.05) rst_n = 0;
+      #(period_ns - delay - 0.02);
+      if (req_valid != 4'hf || !db_valid)
+        fail($sformatf("bench: lanes valid %b and db_valid %b at the edge after rst_n", req_valid, db_valid));
+      if (req_ready != 4'h0 || db_ready || axi_rready)
+        fail($sformatf("rst_n asserted %0.0f ps after a clk edge, requests and a doorbell held valid: at the next edge lane ready %b, db_ready %b, axi_rready %b, expected all 0",
+                       delay * 1000.0, req_ready, db_ready, axi_rready));
+      @(posedge clk);
+      lanes_through_reset = 0;
+      cycles(4);
+      #0.41 rst_n = 1;
+      wait_awake();
+    end
+    $display("resets: rst_n asserted 100 to %0.0f ps after a clk edge in six trials, lanes and doorbell held valid",
+             (period_ns - 0.15) * 1000.0);
+  endtask
+
+  // A frame is sent whose access waits on the clk side, ring_rst_n cuts it, and a second frame is
+  // sent from the third ring_clk edge after the release. Replies are gathered until the first one
+  // returns or the time-out in ring_clk cycles passes.
+  task automatic ring_cut(input logic [63:0] held_frame, input int hold_cycles, input int low_cycles,
+                          input logic [63:0] next_frame, input int timeout, output int returned,
+                          output logic [63:0] back);
+    while (ring_active || ring_requests.size() > 0)
+      @(posedge ring_clk);
+    ring_active = 1;
+    ring_rx_q.delete();
+    @(negedge ring_clk);
+    for (int b = 7; b >= 0; b--) begin
+      ring_in_valid = 1;
+      ring_in_data = held_frame[8 * b +: 8];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = '0;
+    cycles(hold_cycles);
+
+    @(posedge ring_clk);
+    #0.8 ring_rst_n = 0;
+    cycles(low_cycles);
+    @(posedge ring_clk);
+    #0.6 ring_rst_n = 1;
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    for (int b = 7; b >= 0; b--) begin
+      ring_in_valid = 1;
+      ring_in_data = next_frame[8 * b +: 8];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 0;
+    ring_in_data = '0;
+
+    for (int t = 0; t < timeout && ring_rx_q.size() == 0; t++)
+      @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+    returned = ring_rx_q.size();
+    back = returned > 0 ? ring_rx_q[0] : '0;
+    ring_rx_q.delete();
+    ring_active = 0;
+  endtask
+
+  function automatic void cut_reply(string what, int returned, logic [63:0] back, logic [63:0] expected);
+    if (returned != 1 || back != expected)
+      fail($sformatf("%s: %0d replies, first %016h, expected %016h", what, returned, back, expected));
+  endfunction
+
+  // ring_rst_n cuts accesses that wait on the clk side for a burst, for the wake's map copy and for BIST
+  task automatic ring_reset_cuts();
+    logic [63:0] id_frame;
+    logic [63:0] back;
+    logic [31:0] data;
+    int returned;
+    int bursts;
+    id_frame = {8'd0, 8'h00, 8'h00, 32'hffff_ffff, 8'd0};
+    h_lat_min = 20;
+    h_lat_max = 60;
+    setup_ring(1, 2);
+    write_context(1);
+    map_write(1, 1, 1);
+    map_write(200, 0, 0);
+    lane_enable(1);
+
+    // SRQ_CTRL write clearing ENABLE, held by a burst of SRQ 1 that the host keeps back
+    for (int round = 0; round < 2; round++) begin
+      int hold;
+      int release_after;
+      hold = round == 0 ? 100 : 200;
+      release_after = round == 0 ? 200 : 100;
+      srq_ctrl(1, 1, 32);
+      h_hold[1] = 1;
+      bursts = h_ar_count[1];
+      void'(post(1, 3));
+      wait_burst(1, bursts, 400);
+      m_loose[1] = 1;
+      fork
+        ring_cut({8'd0, 8'h81, 8'h04, 32'h0000_2000, 8'd0}, hold, round == 0 ? 10 : 30,
+                 round == 0 ? {8'd0, 8'h88, 8'hc8, 32'h0000_8001, 8'd0} : id_frame, 600, returned, back);
+        begin
+          wait (!ring_rst_n);
+          wait (ring_rst_n);
+          cycles(44 + release_after);
+          h_hold[1] = 0;
+        end
+      join
+      m_loose[1] = 0;
+      if (round == 0) begin
+        cut_reply("QP_MAP write after ring_rst_n cut an SRQ_CTRL write held by a burst", returned, back,
+                  {8'd255, 8'h88, 8'hc8, 32'h0000_8001, 8'd1});
+        ring_expect(12'h800 + 200, 32'h0000_8001, "QP_MAP write after ring_rst_n cut an SRQ_CTRL write held by a burst");
+        mp_valid[200] = 1;
+        mp_srq[200] = 1;
+      end else begin
+        cut_reply("ID read after ring_rst_n cut an SRQ_CTRL write held by a burst", returned, back,
+                  {8'd255, 8'h00, 8'h00, id_word(), 8'd1});
+      end
+      ring_expect(12'h100 + 4 * 1, 32'h0000_2001, "SRQ_CTRL write held by a burst and cut by ring_rst_n");
+    end
+    wait_refill_idle(20);
+
+    // QP_MAP write held by the wake's map copy
+    map_write(201, 0, 0);
+    map_write(202, 0, 0);
+    sleep_enter();
+    cycles(20);
+    while (ring_active || ring_requests.size() > 0)
+      @(posedge clk);
+    #0.43 pm_sleep_req = 0;
+    clamp_expect = 0;
+    ring_cut({8'd0, 8'h88, 8'hc9, 32'h0000_8002, 8'd0}, 100, 20, {8'd0, 8'h88, 8'hca, 32'h0000_8003, 8'd0}, 600,
+             returned, back);
+    wait_awake();
+    cut_reply("QP_MAP write after ring_rst_n cut a map write held by the wake copy", returned, back,
+              {8'd255, 8'h88, 8'hca, 32'h0000_8003, 8'd1});
+    ring_expect(12'h800 + 201, 32'h0000_0000, "QP_MAP write held by the wake copy and cut by ring_rst_n");
+    ring_expect(12'h800 + 202, 32'h0000_8003, "QP_MAP write after ring_rst_n cut a map write held by the wake copy");
+    mp_valid[202] = 1;
+    mp_srq[202] = 3;
+    wait_refill_idle(20);
+
+    // CONTEXT_LO read held by BIST, one BIST for each round
+    for (int round = 0; round < 2; round++) begin
+      int start;
+      m_lane_state = 2;
+      ring_write(12'h003, 32'd1);
+      m_lane_state = 0;
+      h_no_ar = 1;
+      data = '0;
+      for (int i = 0; i < 40 && !data[1]; i++)
+        ring_read(12'h002, data);
+      if (!data[1])
+        fail($sformatf("bench: BIST_BUSY not seen before the cut read, STATUS %08h", data));
+      ring_cut({8'd0, 8'h04, 8'h06, 32'hffff_ffff, 8'd0}, 150, 20,
+               round == 0 ? {8'd0, 8'h81, 8'h08, 32'h0000_0500, 8'd0} : id_frame, 1000, returned, back);
+      if (round == 0)
+        cut_reply("SRQ_CTRL write after ring_rst_n cut a context read held by BIST", returned, back,
+                  {8'd255, 8'h81, 8'h08, 32'h0000_0500, 8'd1});
+      else
+        cut_reply("ID read after ring_rst_n cut a context read held by BIST", returned, back,
+                  {8'd255, 8'h00, 8'h00, id_word(), 8'd1});
+      start = now;
+      do
+        ring_read(12'h002, data);
+      while (!(data[2] && !data[1]) && now - start < 10000);
+      if (!(data[2] && !data[1]))
+        fail($sformatf("BIST did not finish after a cut context read, STATUS %08h", data));
+      for (int s = 0; s < SRQS; s++)
+        fetch_reset(s, abs_ci(s));
+      if (round == 0)
+        ring_expect(12'h100 + 4 * 2, 32'h0000_0500, "SRQ_CTRL write after ring_rst_n cut a context read held by BIST");
+    end
+    $display("resets: ring_rst_n cut accesses held by a burst, by the wake copy and by BIST");
   endtask
 
   // SRQ numbers at or above the count name no SRQ
@@ -2765,6 +2977,8 @@ module srq_tb;
       check_srq_regs(s, 1);
     ring_expect(12'h002, 32'h0000_0005, "BIST result held");
     bist_sleep_timing();
+    bist_done_cleared();
+    bist_sleep_sweep();
   endtask
 
   // A sleep requested during BIST is served when BIST ends. The power controller leaves its working
@@ -2822,6 +3036,162 @@ module srq_tb;
       check_srq_regs(s, 1);
   endtask
 
+  // From the write that starts a BIST until that BIST ends, STATUS reads BIST_DONE and BIST_FAIL 0.
+  // A burst of SRQ 1 held by the host keeps the drain open while software polls as the integration
+  // manual says, and the context it writes after the poll must outlast the BIST.
+  task automatic bist_done_cleared();
+    logic [31:0] data;
+    int bursts;
+    int start;
+    int reads;
+    bit drain_seen;
+    ring_expect(12'h002, 32'h0000_0005, "STATUS before a third BIST");
+    h_hold[1] = 1;
+    bursts = h_ar_count[1];
+    void'(post(1, 5));
+    wait_burst(1, bursts, 400);
+    m_lane_state = 2;
+    ring_write(12'h003, 32'd1);
+    m_lane_state = 0;
+    reads = 0;
+    drain_seen = 0;
+    fork
+      begin
+        cycles(200);
+        h_hold[1] = 0;
+      end
+      begin
+        start = now;
+        do begin
+          ring_read(12'h002, data);
+          reads++;
+          if (data[3:2] != 2'b00 && (h_hold[1] || reads == 1) && !drain_seen) begin
+            drain_seen = 1;
+            fail($sformatf("STATUS reads %08h in read %0d after the write that starts a BIST, with the drain waiting on a held burst; expected BIST_DONE and BIST_FAIL 0",
+                           data, reads));
+          end
+        end while (!data[2] && now - start < 10000);
+        if (!data[2])
+          fail($sformatf("BIST_DONE not set by the third BIST, STATUS %08h", data));
+        ring_write(12'h400 + 2 * 5, 32'h5a5a_0000);
+      end
+    join
+    cycles(3000);
+    start = now;
+    do
+      ring_read(12'h002, data);
+    while (!(data[2] && !data[1]) && now - start < 10000);
+    h_no_ar = 1;
+    for (int s = 0; s < SRQS; s++)
+      fetch_reset(s, abs_ci(s));
+    $display("bist: third BIST, %0d STATUS reads until BIST_DONE", reads);
+    ring_expect(12'h400 + 2 * 5, 32'h5a5a_0000, "CONTEXT_LO written once STATUS showed BIST_DONE");
+  endtask
+
+  // A sleep request swept over the edges around the decode of a BIST write. A start answered with
+  // status 1 must run BIST, set BIST_DONE and serve the sleep after it, and a start answered with
+  // status 2 must start nothing. The first start has no sleep request and gives the edge at which
+  // lane ready falls, from which the sweep is placed.
+  task automatic bist_sleep_sweep();
+    logic [63:0] back;
+    logic [31:0] data;
+    bit got;
+    int ready_fall;
+    int started;
+    int refused;
+    ready_fall = -1;
+    started = 0;
+    refused = 0;
+    for (int s = 0; s < 16; s++)
+      srq_ctrl(s, 0, 24);
+    h_no_ar = 1;
+    for (int trial = -1; trial < 12; trial++) begin
+      int push_edge;
+      int ready_low;
+      int ack_high;
+      int sleep_edge;
+      lane_enable(1);
+      for (int i = 0; i < 100 && !req_ready[0]; i++)
+        @(posedge clk);
+      if (!req_ready[0])
+        fail("bench: lane 0 not ready before a BIST start");
+      while (ring_active || ring_requests.size() > 0)
+        @(posedge ring_clk);
+      @(posedge ring_clk);
+      #0.05;
+      push_edge = now;
+      sleep_edge = trial < 0 ? -1 : push_edge + ready_fall - 10 + trial;
+      ready_low = -1;
+      m_lane_state = 2;
+      fork
+        ring_send({8'd0, 8'h80, 8'h03, 32'd1, 8'd0}, ring_timeout, -1, back, got);
+        begin
+          while (req_ready[0] && now < push_edge + 400) begin
+            @(posedge clk);
+            #0.05;
+          end
+          ready_low = now;
+        end
+        if (trial >= 0) begin
+          to_edge(sleep_edge);
+          #0.3 pm_sleep_req = 1;
+        end
+      join
+      if (!got || (back[7:0] != 8'd1 && back[7:0] != 8'd2)) begin
+        fail($sformatf("BIST start with a sleep request before edge %0d: %s status %0d", sleep_edge,
+                       got ? "returned with" : "did not return,", back[7:0]));
+        m_lane_state = 0;
+        break;
+      end
+
+      if (trial < 0) begin
+        m_lane_state = 0;
+        ready_fall = ready_low - push_edge;
+        data = '0;
+        do
+          ring_read(12'h002, data);
+        while (!(data[2] && !data[1]) && now - push_edge < 10000);
+        if (!(data[2] && !data[1]))
+          fail($sformatf("BIST did not finish, STATUS %08h", data));
+        for (int s = 0; s < SRQS; s++)
+          fetch_reset(s, abs_ci(s));
+        $display("bist: lane ready fell %0d edges after the BIST frame was queued", ready_fall);
+        continue;
+      end
+
+      m_lane_state = back[7:0] == 8'd1 ? 0 : 1;
+      while (!pm_sleep_ack && now < push_edge + 6000) begin
+        @(posedge clk);
+        #0.05;
+      end
+      ack_high = now;
+      if (!pm_sleep_ack) begin
+        fail($sformatf("pm_sleep_ack did not rise for a sleep request before edge %0d", sleep_edge));
+        break;
+      end
+      clamp_expect = 1;
+      for (int s = 0; s < SRQS; s++)
+        fetch_reset(s, abs_ci(s));
+      ring_read(12'h002, data);
+      if (back[7:0] == 8'd1) begin
+        started++;
+        if (ack_high - push_edge < 2560 || data != 32'h0000_0004)
+          fail($sformatf("BIST start answered with status 1, sleep request %0d edges after the frame was queued: pm_sleep_ack after %0d edges, STATUS asleep %08h; expected BIST_DONE and the sleep served after BIST",
+                         sleep_edge - push_edge, ack_high - push_edge, data));
+        ring_expect(12'h001, 32'h0000_0000, "LANE_ENABLE after a BIST start with a sleep request");
+      end else begin
+        refused++;
+        if (ack_high - push_edge > 1000 || data != 32'h0000_0004)
+          fail($sformatf("BIST start answered with status 2, sleep request %0d edges after the frame was queued: pm_sleep_ack after %0d edges, STATUS asleep %08h; expected a plain sleep with the last result held",
+                         sleep_edge - push_edge, ack_high - push_edge, data));
+        ring_expect(12'h001, 32'h0000_0001, "LANE_ENABLE after a refused BIST start");
+      end
+      sleep_exit();
+      wait_awake();
+    end
+    $display("bist: sleep request swept over 12 edges around the BIST decode, %0d starts taken, %0d refused", started,
+             refused);
+  endtask
 
   // each run is its own process, which keeps the generated code per process small
   bit run_start;
