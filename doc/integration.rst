@@ -375,16 +375,14 @@ Configuration ring
 
 Registers are reached over the 8-bit configuration ring on ``ring_clk``.
 A frame is eight bytes with ``ring_in_valid`` high for eight consecutive
-cycles and at least one idle cycle between frames. The node handles one
-frame at a time and drops any frame that arrives while it holds another, so
-the ring master must keep at most one frame outstanding and send the next
-only after the previous one has returned. A frame for this node returns
-with hop count 255 and status 1 (done) or 2 (error), and a frame for
-another node passes with its hop count lowered.
+cycles and at least one idle cycle between frames. The ring master must
+keep at most one frame outstanding and send the next only after the
+previous one has returned (*Carnallite-SRQ interface*, Ring frames). A
+frame for this node returns with hop count 255 and status 1 (done) or 2
+(error), and a frame for another node passes with its hop count lowered.
 
-A frame returns at least four ring clocks after it arrived, and later while
-its access waits. A QP map write waits out a wake copy, about 100 ring
-clocks. A write that clears ENABLE or ERROR of an SRQ waits until that
+A reply leaves once its access has been performed, and some accesses wait
+long. A QP map write waits out a wake copy, about 100 ring clocks. A write that clears ENABLE or ERROR of an SRQ waits until that
 SRQ's AXI burst has ended. The master's time-out must therefore cover the
 wake and the host's read latency.
 
@@ -499,7 +497,3 @@ These misses stand on runs pf-24 and top-23. None is a sign-off row.
      - no tool on the build machine reads UPF 2.1 supply sets and power
        states
      - names bound by the read-back, the integrator's tool reads it
-   * - Watermark write
-     - in the cycle after a write that lowers WATERMARK, one pick may still
-       use the old watermark and its burst is issued
-     - open, given in *Carnallite-SRQ specification*, Need bit

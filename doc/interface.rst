@@ -105,7 +105,8 @@ The latency of a response is counted in rising edges. When a request is
 accepted at edge ``n`` and its response register is loaded at edge ``n + L``
 (so ``laneN_rsp_valid`` is high from edge ``n + L`` to edge ``n + L + 1``),
 the latency is ``L``. For a WQE that has landed in the store and meets no
-contention, ``L`` is 6. The limit is 7.
+contention, ``L`` is 6. The limit is 7. A response with any other status
+has a latency of 5 without contention.
 
 ===========  =====  ==========================================================
 Status       Code   Meaning
@@ -143,9 +144,10 @@ Doorbells
 ---------
 
 A doorbell is accepted when ``db_valid`` and ``db_ready`` are high and sets
-the SRQ's producer index PI to ``db_pi``. ``db_ready`` is low only from the
-assertion of ``rst_n`` until one cycle after its release, so a doorbell is never
-refused in operation. A doorbell for an SRQ number at or above
+the SRQ's producer index PI to ``db_pi``. A doorbell must not move PI
+back. ``db_ready`` is low only from the assertion of ``rst_n`` until one
+cycle after its release, so a doorbell is never refused in operation. A
+doorbell for an SRQ number at or above
 ``SRQ_COUNT`` is accepted and ignored. Doorbells are taken while the
 partition sleeps, wakes or runs BIST.
 
@@ -173,9 +175,10 @@ software clears the bit.
 
 Each SRQ has one pending bit for each event type. A second event of a type
 that is already pending for the SRQ merges with it, so software sees one
-event. Pending events leave on ``ev_`` in round-robin order over SRQ and
-type, one at a time. ``ev_valid`` is held with its ``ev_srq`` and
-``ev_type`` until ``ev_ready`` takes it.
+event. Pending events leave on ``ev_`` one at a time, in increasing order
+of ``2 * ev_srq + ev_type``, starting after the event last shown and
+wrapping around. ``ev_valid`` is held with its ``ev_srq`` and ``ev_type``
+until ``ev_ready`` takes it.
 
 Refill
 ------
@@ -302,12 +305,15 @@ by one. A frame with a hop count of zero is addressed to this node. The
 node performs the access and sends the frame on with hop count 255, the
 read data in bytes 3 to 6 (for a write, the data as written) and status 1,
 or status 2 for an address that holds no register or a write that is not
-allowed. A frame leaves at least four ring clocks after it arrived, and
-longer while its access waits.
+allowed. A read answered with status 2 carries data 0. A frame for another
+node starts to leave three ring clocks after its last byte arrived, and a
+reply once its access has been performed.
 
 The ring master keeps at most one frame outstanding on the ring, and sends
 the next only after the previous one has returned. A frame that arrives
-while this node holds another is dropped and never returns.
+while this node waits on an access is dropped and never returns. One that
+arrives while the node sends a frame, or in the cycle before it starts to
+send, is handled after it.
 
 Registers
 ---------
@@ -323,7 +329,8 @@ Address          Name         Access  Fields
 0x001            CONTROL      RW      [0] ``LANE_ENABLE``, reset 0
 0x002            STATUS       RO      [0] AWAKE, [1] BIST_BUSY,
                                       [2] BIST_DONE, [3] BIST_FAIL
-0x003            BIST         WO      [0] write 1 to start memory BIST
+0x003            BIST         WO      [0] write 1 to start memory BIST,
+                                      a write of 0 does nothing
 0x100 + 4s       SRQ_CTRL     RW      [0] ENABLE, [1] ERROR (write 1 to
                                       clear), [13:8] WATERMARK,
                                       [16] LIMIT_ARMED (RO)

@@ -270,9 +270,9 @@ Field            Bits  Meaning
 ``ci``, ``posted``, ``fi_off`` and ``li_off`` are held before the grants in
 ``taken``, which are added when they are read. That is 75 bits per SRQ and
 3,600 flops at 48 SRQs. PI, FI and LI are formed as ``CI + P``,
-``CI + fi_off`` and ``CI + li_off`` only for register reads and offers. As
-long as doorbells do not move PI backwards, ``li_off <= fi_off <= 32`` and
-``fi_off <= P`` always hold.
+``CI + fi_off`` and ``CI + li_off`` only for register reads and offers.
+Because a doorbell must not move PI back (*Carnallite-SRQ interface*,
+Doorbells), ``li_off <= fi_off <= 32`` and ``fi_off <= P`` always hold.
 
 The table gives each event that changes the state of one SRQ.
 
@@ -359,10 +359,10 @@ cycle and registered, so the pick sees them a cycle old. The flags of the
 first two terms are live. A stale index test can only lead to a pick whose
 count is 0, which is withdrawn, with one exception. In the cycle after a
 write that lowers WATERMARK, the old watermark can still let one pick
-through, and the burst is issued. This departs from the register rules of
-*Carnallite-SRQ interface* and is open. Because the tests run every cycle, an
-SRQ becomes a candidate after a wake, a BIST, an enable or a cleared error
-without any new doorbell.
+through, and the burst is issued, as the register rules of *Carnallite-SRQ
+interface* allow. Because the tests run every cycle, an SRQ becomes a
+candidate after a wake, a BIST, an enable or a cleared error without any
+new doorbell.
 
 Pick and offer
 ^^^^^^^^^^^^^^
@@ -395,10 +395,10 @@ The count ``n`` is computed from the values read at the context read. It is
 ``PI - FI`` and ``FI + n - 1`` is even, ``n`` is reduced by one. An offer
 whose count is 0 is withdrawn, which means that it is not presented and its
 outstanding mark clears, or the SRQ would never be refilled again. With the
-need bit above, a count of 0 arises only from a doorbell that moves PI back.
-The protocol models, whose need bit admits an SRQ 31 past an odd CI when
-exactly one WQE is posted beyond FI, reach a count of 0 with an ordinary
-doorbell between the pick and the count.
+need bit above, a count of 0 arises only from a doorbell that moves PI back,
+which is not allowed. The protocol models, whose need bit admits an SRQ 31
+past an odd CI when exactly one WQE is posted beyond FI, reach a count of 0
+with an ordinary doorbell between the pick and the count.
 
 Trim and acceptance
 ^^^^^^^^^^^^^^^^^^^
@@ -475,10 +475,11 @@ SRQs. A limit check or a refill error sets the bit, and a second event of
 the same type merges with a pending one. An event raised in the cycle in
 which ``ev_`` takes the pending event of the same SRQ and type stays
 pending, so it is delivered again and not lost. The queue offers pending
-events in round-robin order over SRQ and type and holds ``ev_valid`` with
-its ``ev_srq`` and ``ev_type`` until ``ev_ready`` is high. The next event is
-chosen from registers alone (the pending bits and the event shown, as if the
-shown event were taken), so ``ev_ready`` only loads the output registers.
+events in the order given in *Carnallite-SRQ interface*, Limit and error
+events, and holds ``ev_valid`` with its ``ev_srq`` and ``ev_type`` until
+``ev_ready`` is high. The next event is chosen from registers alone (the
+pending bits and the event shown, as if the shown event were taken), so
+``ev_ready`` only loads the output registers.
 Only ``rst_n`` clears the pending bits.
 
 Register access
@@ -493,8 +494,9 @@ before the request rises until the acknowledge rises, and read data is held
 from before the acknowledge rises until the request falls. ``config_regs``
 performs the access, passing SRQ registers to the index file and context and
 map accesses to ``context_store``. The reply leaves with hop count 255 and
-its status. A frame that arrives while the node holds another, whether
-forwarding it or waiting on its access, is dropped.
+its status. The receiver keeps running while the node sends. How the node
+treats a frame that arrives while it holds another is given in
+*Carnallite-SRQ interface*, Ring frames.
 
 The context RAM holds the SRQ contexts in words 0 to 63 (``CONTEXT_LO`` is
 bits 31 to 0 of the word, ``CONTEXT_HI`` bits 63 to 32) and the always-on
@@ -1129,14 +1131,16 @@ scoreboard. The runs print these figures. The measured values are from
      - 4.000
    * - ``spread_wqe_per_cycle``
      - at least 2.5
-     - SRQs spread evenly, refill streaming, over 1,000 cycles that open 100
-       cycles after the lanes start on a full store with 200 more WQEs
-       posted on every SRQ
+     - each lane asking in every cycle for a random SRQ of all
+       ``SRQ_COUNT``, host read latency 10 to 20 cycles, WATERMARK 24,
+       refill streaming, over 1,000 cycles that open 100 cycles after the
+       lanes start on a full store with 200 more WQEs posted on every SRQ
      - 2.733
    * - ``refill_wqe_per_cycle``
      - at least 2.0
-     - over 2,000 cycles once every SRQ has made two bursts after starting
-       from odd PI and CI
+     - lanes as for spread, host read latency 12 cycles, WATERMARK 16, over
+       2,000 cycles once every SRQ has made two bursts after starting from
+       odd PI and CI
      - 2.000
 
 The spread window is limited to the store's contents plus what refill
