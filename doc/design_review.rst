@@ -928,6 +928,79 @@ only and are not in the third release run.
      - Index by row and guard the empty row.
      - fixed
 
+Faults at the top's ports
+-------------------------
+
+Cases T1 to T4 were found at the ports of the always-on top after release
+1.2 and are mended in the RTL. Each has checks in the ``resets`` or
+``bist`` run that fail on the RTL of release 1.2 and pass on the mended
+RTL, at ``SRQ_COUNT`` 48 and 64. T5 was found by reading the mended ring
+node.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 24 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - A ring reset cut a frame whose access waited on the ``clk`` side
+       (a write clearing ENABLE behind a slow burst, a context access
+       behind BIST, a map write behind the wake copy). The cut access was
+       performed later, and its acknowledge answered the next frame with
+       the old data, so that frame was never performed.
+     - serious
+     - The ``clk`` side sees the synchronized request. An access not yet
+       performed when it falls is abandoned, also by the index file while
+       the write waits on a burst, and an access that ends after it falls
+       is not acknowledged.
+     - ``test=resets`` (``ring_reset_cuts``: the three held accesses, each
+       followed by a map write or an ID read, and the cut write read back)
+     - fixed, passes
+   * - T2
+     - A BIST start decoded at the edge at which the power controller took
+       a sleep request was answered with status 1 and then dropped, so
+       BIST_DONE never rose.
+     - serious
+     - The start reaches the power controller at the edge that checks
+       that it is allowed, where it has priority over the sleep request.
+     - ``test=bist`` (``bist_sleep_sweep``: the request on 12 edges around
+       the decode edge)
+     - fixed, passes
+   * - T3
+     - BIST_DONE of the previous BIST read 1 during the drain of the next,
+       so software reloaded the contexts before BIST overwrote them.
+     - serious
+     - BIST_DONE and BIST_FAIL clear when the power controller takes the
+       start.
+     - ``test=bist`` (``bist_done_cleared``)
+     - fixed, passes
+   * - T4
+     - Lane ready, ``axi_rready`` and ``db_ready`` stayed 1 until the first
+       edge after ``rst_n`` asserted, so requests and a doorbell were taken
+       at the edge that reset the logic behind them.
+     - serious
+     - The clamp enable and ``db_ready`` are ANDed with the core reset,
+       which asserts asynchronously.
+     - ``test=resets`` (``rst_n_between_edges``: six assertion times from
+       100 to 1,100 ps after an edge)
+     - fixed, passes
+   * - T5
+     - A ring reset also clears the held frame fields at its first
+       ``ring_clk`` edge. If the ``clk`` side latched an access at that same
+       edge, which needs the request to have risen about one ``ring_clk``
+       period before and its synchronizer to resolve late, the latched
+       fields could mix old and cleared bits.
+     - minor
+     - Not mended. Holding the fields through a ring reset would remove
+       it.
+     - nothing, since no simulation shows a metastable capture
+     - open
+
 Surviving mutants
 -----------------
 
