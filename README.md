@@ -49,8 +49,14 @@ buildable from its commit and keeps the lower flat skew. Since the
 release, commit 10780f6 trims the top's balance at its root by sizing the
 repeater on the partition's clock path; on a scratch top with the release
 run's partition the flat skew read 36.2 ps at SS (*Scratch top skew-1* in
-the same record). It has had no clean build or sign-off run, so `make
-signoff` of the current commit is not release 1.2.
+the same record). Commit 0189583 then mends four faults of the always-on
+top at its ports (*Carnallite-SRQ design review*, cases T1 to T4): a ring
+reset that cut a held access, a BIST start lost to a sleep request,
+BIST_DONE read during the drain of the next BIST, and lane and doorbell
+ready at the edge of an asynchronous `rst_n`. The bench passes with checks
+for each, which fail on the RTL of release 1.2. Neither change has a
+finished layout and sign-off run yet, so `make signoff` of the current
+commit is not release 1.2.
 
 The six release runs before it are recorded in the same file: the first
 stopped on a clock-rule drop at the top, the second was stopped by hand,
