@@ -176,3 +176,10 @@ release run 7 dfb1063,srq_top,cts,14.0,0.0,14.0,1.5,,,45088,5971.9,release_1_2_a
 release run 7 dfb1063,srq_top,grt,3.8,0.0,3.8,5.0,,,45330,6004.9,release_1_2_attempt.rst
 release run 7 dfb1063,srq_top,route,2.4,0.0,2.4,1.5,,,45330,6004.9,release_1_2_attempt.rst
 release run 7 dfb1063,srq_top,final,12.3,0.0,12.3,5.0,,0,,,release_1_2_attempt.rst
+release 1.3 run 1 d9a3dd7,srq_pf,cts,2.9,0.0,2.9,7.7,,,32568,4322.3,release_1_3.rst
+release 1.3 run 1 d9a3dd7,srq_pf,grt,-15.5,-135.4,-15.5,8.6,,,33149,4393.4,release_1_3.rst
+release 1.3 run 1 d9a3dd7,srq_pf,route,-43.0,-456.2,-43.0,4.1,,,33149,4393.4,release_1_3.rst
+release 1.3 run 1 d9a3dd7,srq_pf,final,9.6,0.0,9.6,7.5,,0,,,release_1_3.rst
+release 1.3 run 1 d9a3dd7,srq_top,cts,0.8,0.0,0.8,1.8,,,45327,5992.3,release_1_3.rst
+release 1.3 run 1 d9a3dd7,srq_top,grt,-10.7,-48.6,-10.7,4.5,,,45749,6048.8,release_1_3.rst
+release 1.3 run 1 d9a3dd7,srq_top,route,-33.3,-433.7,-33.3,-6.1,,0,45749,6048.8,release_1_3.rst

@@ -1,0 +1,105 @@
+Release run of 1.3
+==================
+
+Release 1.3 mends four faults of the always-on top found at its ports
+(*Carnallite-SRQ design review*, cases T1 to T4) and lays out the top
+anew. The partition's RTL, constraints and scripts are those of release
+1.2, so its layout and sign-off figures repeat release 1.2's.
+
+Faults and repairs
+------------------
+
+A ring reset that cut a frame whose access waited on the ``clk`` side left
+that access in ``config_regs``. Its acknowledge then answered the first
+frame after the reset, with the old access's data and status, and the new
+access was never performed. The ``clk`` side now sees the synchronized
+request: an access not yet performed when it falls is abandoned, also by
+the index file while a write waits on a burst, and an access that ends
+after it falls is not acknowledged.
+
+A BIST start was checked against the power controller's working state at
+the decode edge but reached the power controller one edge later, after it
+could have left that state for a sleep drain, so a start answered with
+status 1 was dropped. The start now reaches the power controller at the
+decode edge, where it has priority over the sleep request. The power
+controller leaves its working state one edge earlier than before, so the
+bench's count from the lanes' ready falling to the sleep acknowledge after
+a BIST fell from 2,596 to 2,595 edges.
+
+BIST_DONE and BIST_FAIL were cleared at the end of the drain, so software
+polling during the drain read the previous result. They now clear when the
+start is taken.
+
+The clamp enable of the partition outputs and ``db_ready`` were registers
+with a synchronous reset and stayed 1 until the first edge after ``rst_n``
+asserted, so lane requests and a doorbell were taken at the edge that reset
+the logic behind them. Both are now ANDed with the core reset, which
+asserts asynchronously. The new path from ``rst_n`` through the clear of
+its synchronizer to the clamps and the outputs falls under the existing
+bound of one core clock from ``rst_n``, less the output budget.
+
+Bench checks
+------------
+
+The ``resets`` and ``bist`` runs gained checks for each fault. On the RTL
+of release 1.2 (commit 07a60d5) ``resets`` ended with 14 errors and
+``bist`` with 3, among them:
+
+.. code-block:: text
+
+   rst_n asserted 100 ps after a clk edge, requests and a doorbell held valid: at the next edge lane ready 1111, db_ready 1, axi_rready 1, expected all 0
+   SRQ_CTRL write held by a burst and cut by ring_rst_n: register 104 reads 00002000, expected 00002001
+   ID read after ring_rst_n cut an SRQ_CTRL write held by a burst: 1 replies, first ff00000000200101, expected ff00000000013001
+   QP_MAP write held by the wake copy and cut by ring_rst_n: register 8c9 reads 00008002, expected 00000000
+   STATUS reads 00000005 in read 1 after the write that starts a BIST, with the drain waiting on a held burst; expected BIST_DONE and BIST_FAIL 0
+   CONTEXT_LO written once STATUS showed BIST_DONE: register 40a reads 00000000, expected 5a5a0000
+   BIST start answered with status 1, sleep request 45 edges after the frame was queued: pm_sleep_ack after 100 edges, STATUS asleep 00000004; expected BIST_DONE and the sleep served after BIST
+
+With the repairs all twelve runs pass at ``SRQ_COUNT`` 48 and 64. The
+sweep of the sleep request over 12 edges around the decode edge covers the
+decode edge at one phase of the request only. On release 1.2 it found one
+lost start of eight answered with status 1. The ``rst_n`` check samples
+ready 20 ps before the next edge, so it shows that nothing is taken at that
+edge but does not measure how fast ready falls.
+
+First release run
+-----------------
+
+``SIGNOFF_JOBS=6 make signoff`` on a clone of commit d9a3dd7 beside the
+locked limits, at 8 OpenROAD threads, started at 21:17 UTC on 24 December
+2026. The partition's stages had been built in the same clone from commit
+07a60d5 (``make libs`` and ``make pf-gds pf-views``, 19:19 to 21:17). Their
+inputs are the same in both commits, since the repairs touch only the top's
+RTL, and the stage stamps, which are content hashes, let ``make signoff``
+take them unchanged. The partition's figures equal those of the seventh
+release run of 1.2 at every stage, since the flow repeats exactly at a
+fixed thread count.
+
+========================  ====================  ====================
+Stage (setup / hold, ps)  srq_pf                srq_top
+========================  ====================  ====================
+Clock tree                +2.9 / +7.7           +0.8 / +1.8
+Global route              -15.5 (-135.4) / +8.6  -10.7 (-48.6) / +4.5
+Routed, ECO input         -43.0 (-456.2) / +4.1  -33.3 (-433.7) / -6.1
+ECO, first round                                +0.9 / +3.1
+Final                     +9.6 / +7.5           not reached
+========================  ====================  ====================
+
+``signoff run signoff/srq_pf.toml -j 6 --record`` read SIGNOFF PASS with
+28 checks passed (setup +9.6 ps, hold +7.5 ps, 26.1 mW, wire length
+380,280 um), in 26 minutes beside the top's layout. Its ``record`` wrote
+the same 19 figures that ``runs/signoff.csv`` already held.
+
+The top's worst paths at the routed stage run from the index file's
+register-access select (``u_config/request_address``) to the ``busy``
+registers of the SRQ groups, as in earlier runs. The new path from
+``rst_n`` through its synchronizer's clear to the clamps and the outputs
+meets its bound with +34.5 ps at global route (``rst_n`` to
+``lane0_rsp_wqe[19]``), and no path from ``rst_n`` had less than +78.7 ps
+at the routed stage.
+
+The ECO's first round repaired the routed top to +0.9 ps of setup and
++3.1 ps of hold at FF. Its second round stopped on RSZ-0074 at
+``u_index/_0036_``, and the stage's fallback, as designed (design review,
+case G4), wrote the repaired database and routed every signal net again
+from a new global route.

@@ -56,7 +56,9 @@ BIST_DONE read during the drain of the next BIST, and lane and doorbell
 ready at the edge of an asynchronous `rst_n`. The bench passes with checks
 for each, which fail on the RTL of release 1.2. Neither change has a
 finished layout and sign-off run yet, so `make signoff` of the current
-commit is not release 1.2.
+commit is not release 1.2. The first release run of 1.3
+(`runs/release_1_3.rst`) signed off the partition, whose figures repeat
+release 1.2's, and was stopped in the top's ECO stage.
 
 The six release runs before it are recorded in the same file: the first
 stopped on a clock-rule drop at the top, the second was stopped by hand,
