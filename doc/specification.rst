@@ -493,8 +493,13 @@ two-flop synchronizers. The address, data and write bit are held stable from
 before the request rises until the acknowledge rises, and read data is held
 from before the acknowledge rises until the request falls. ``config_regs``
 performs the access, passing SRQ registers to the index file and context and
-map accesses to ``context_store``. The reply leaves with hop count 255 and
-its status. The receiver keeps running while the node sends. How the node
+map accesses to ``context_store``. Only a ring reset drops the request
+before the acknowledge. ``config_regs`` then abandons an access that it has
+not yet performed, the index file abandons a write that waits on a burst,
+and an access that ends after the drop is not acknowledged, so the next
+request is answered by its own access. A ring reset also clears the held
+fields (case T5 of *Carnallite-SRQ design review*). The reply leaves with
+hop count 255 and its status. The receiver keeps running while the node sends. How the node
 treats a frame that arrives while it holds another is given in
 *Carnallite-SRQ interface*, Ring frames.
 
