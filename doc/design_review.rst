@@ -679,7 +679,7 @@ routed run.
 
 Cases R1 to R4 came up in the routed runs of the rebuilt tree (run pf-25,
 the top's trial top-26 and the release 1.2 build; ``runs/clock_tree_1_2.rst``
-and ``runs/release_1_2_build.rst``), and cases G1 to G6 in the release
+and ``runs/release_1_2_build.rst``), and cases G1 to G7 in the release
 runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
 *Global-route estimate against the routed extraction*).
 
@@ -832,6 +832,17 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        (hold +4.2 ps, skew 35.3 ps), and failed only ``levels`` and
        ``record``, which need the partition's run in the same folder. The
        change has had no clean build
+   * - G7
+     - In the first release run of 1.3 the top's ECO hit RSZ-0074 in its
+       second round, and the fallback that routes every signal net again
+       from a new global route destroyed the wires of the clock tree's
+       rule nets too. The new global route dropped the wide rule on
+       ``pf_clk`` (GRT-0273), and the stage's clock-rule check stopped the
+       build.
+     - serious
+     - Keep the rule nets' wires in the fallback and route only the
+       signal nets again.
+     - open
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

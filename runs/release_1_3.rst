@@ -100,6 +100,25 @@ at the routed stage.
 
 The ECO's first round repaired the routed top to +0.9 ps of setup and
 +3.1 ps of hold at FF. Its second round stopped on RSZ-0074 at
-``u_index/_0036_``, and the stage's fallback, as designed (design review,
-case G4), wrote the repaired database and routed every signal net again
-from a new global route.
+``u_index/_0036_``, and the stage's fallback (design review, case G4)
+wrote the repaired database and routed every signal net again from a new
+global route. That route dropped the wide rule on the partition's clock:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: pf_clk
+   Error: eco_route.tcl, 32 routing: the wide rule lost on 1 nets ({GRT-0273] Disabled NDR (to reduce congestion) for net: pf_clk}), 0 nets off M6 and M7 ()
+
+The stage's clock-rule check stopped the build at 23:53, so the step
+"layout of the top and hand-off views" failed. The script went on to the
+top's sign-off, which had no final database to read, and the remaining
+steps were stopped by hand at 00:01. The run is not a release, and release
+1.2 stays the signed-off release. The fallback destroys the wires of the
+clock tree's rule nets with every other signal net, although only the
+signal nets need a new route (design review, case G7). The next run needs
+that fix, which reruns the ECO stage at both levels.
+
+Not run: the top's final stage, GDS, hand-off views and sign-off, and the
+project's checks on the new top (flat timing and clock, scan, reset,
+power-down, BIST, area, clock rule, IR sum and maps, hand-off read-back,
+layout picture).

@@ -58,7 +58,10 @@ for each, which fail on the RTL of release 1.2. Neither change has a
 finished layout and sign-off run yet, so `make signoff` of the current
 commit is not release 1.2. The first release run of 1.3
 (`runs/release_1_3.rst`) signed off the partition, whose figures repeat
-release 1.2's, and was stopped in the top's ECO stage.
+release 1.2's. The top's ECO repaired it to +0.9 ps of setup in its first
+round, but the ECO's fallback route dropped the clock rule on the
+partition's clock and the stage's check stopped the build (review case
+G7), so the top has no sign-off with the repairs.
 
 The six release runs before it are recorded in the same file: the first
 stopped on a clock-rule drop at the top, the second was stopped by hand,
