@@ -112,7 +112,7 @@ global route. That route dropped the wide rule on the partition's clock:
 The stage's clock-rule check stopped the build at 23:53, so the step
 "layout of the top and hand-off views" failed. The script went on to the
 top's sign-off, which had no final database to read, and the remaining
-steps were stopped by hand at 00:01. The run is not a release, and release
+steps were stopped by hand at 00:00. The run is not a release, and release
 1.2 stays the signed-off release. The fallback destroys the wires of the
 clock tree's rule nets with every other signal net, although only the
 signal nets need a new route (design review, case G7). The next run needs
