@@ -94,6 +94,12 @@ proc count_markers {report} {
 # On that error the repair estimates the nets that it changes from Steiner trees instead of global
 # routes: parasitics are estimated from placement and the routed extraction is read again over them,
 # so that every net it does not change keeps its routed figures. The switch is written to the log.
+# repair_timing itself takes its parasitics from the routes whenever every net has a wire
+# (design_is_routed), which undid the switch in the top's second round of the first release run of
+# 1.3: the retry stopped on the same net. The named net's wire is therefore removed first when every
+# net is routed; the net is listed in eco_unwired and is routed again with the nets that the repair
+# changes.
+set eco_unwired {}
 proc repair_setup_on_routes {args} {
   if {![catch {tee -variable output [list repair_timing -setup {*}$args]} message]} {
     return
@@ -104,6 +110,18 @@ proc repair_setup_on_routes {args} {
   regexp {RSZ-0074\] .* and net '([^']+)'} $output found net
   puts "eco: setup repair stopped on RSZ-0074 at [expr {[info exists net] ? $net : {a net}}]; it runs again with\
     changed nets estimated from Steiner trees and the others from $::eco_spef"
+  if {[design_is_routed]} {
+    if {![info exists net]} {
+      error "eco: RSZ-0074 names no net, and every net is routed, so the repair cannot leave the routes"
+    }
+    set wired [[ord::get_db_block] findNet $net]
+    odb::dbWire_destroy [$wired getWire]
+    lappend ::eco_unwired $wired
+    if {[design_is_routed]} {
+      error "eco: the design still reads as routed without the wire of $net"
+    }
+    puts "eco: wire of $net removed, so that the repair keeps the Steiner estimate; the net is routed again"
+  }
   estimate_parasitics -placement
   foreach corner $::corners {
     read_spef -corner $corner $::eco_spef
@@ -149,6 +167,9 @@ if {!$eco_new_global_route} {
 
   set changed [place_changed $routed_masters]
   set touched [dict create]
+  foreach net $eco_unwired {
+    dict set touched [$net getName] $net
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -172,6 +193,8 @@ if {!$eco_new_global_route} {
 
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 puts "eco: [count_markers $out/reports/eco_drc.rpt] violations left by the router"
+# the routed first round, from which eco_route.sh takes no fallback
+write_db $out/6_4_eco_routed.odb
 
 # The new route moved hold on scan-in pins by up to 29 ps (run pf-21: -18.8 ps at FF after a 10 ps
 # margin) and left 50 pins over the slew limit (run pf-22), so a second round repairs slew,
@@ -193,6 +216,9 @@ if {[info exists eco_second_round] && $eco_second_round} {
   repair_setup_on_routes -setup_margin 5 -max_passes 8 -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -max_buffer_percent 2
   set touched [dict create]
+  foreach net $eco_unwired {
+    dict set touched [$net getName] $net
+  }
   set round_changed [place_changed $round_masters]
   foreach inst $round_changed {
     foreach iterm [$inst getITerms] {
