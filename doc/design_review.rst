@@ -840,9 +840,23 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        ``pf_clk`` (GRT-0273), and the stage's clock-rule check stopped the
        build.
      - serious
-     - Keep the rule nets' wires in the fallback and route only the
-       signal nets again.
-     - open
+     - Two causes are mended (commit 1c3a7d8). ``repair_timing`` takes
+       its parasitics from the routes whenever every net has a wire, so
+       the retry on Steiner trees that G4 added stopped on the same net
+       when the first attempt had failed before changing anything. The
+       retry now removes the named net's wire first, which makes the
+       design read as unrouted, and routes that net again with the
+       repair's nets. The fallback now runs only when the first detailed
+       route stops. A stop after that route, which writes
+       ``6_4_eco_routed.odb``, ends the stage.
+     - fixed for the case seen, tested on scratch sessions only (see the
+       first release run of 1.3 in its run record): on that run's routed
+       top, a forced RSZ-0074 before any change took the new path, and
+       the repair then went on from -33.3 to +5.4 ps at its estimate. A
+       stub of the session checked that a stop after the first route
+       ends the stage. Not mended: when the fallback does run, it still
+       routes the rule nets again, and the clock-rule check then stops
+       the build if the router drops the rule
 
 Cases P1 to P11 came from a review of the strap clearance (commit
 dc53eb2), given the requirements, the plan and the change, while the third

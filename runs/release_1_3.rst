@@ -122,3 +122,34 @@ Not run: the top's final stage, GDS, hand-off views and sign-off, and the
 project's checks on the new top (flat timing and clock, scan, reset,
 power-down, BIST, area, clock rule, IR sum and maps, hand-off read-back,
 layout picture).
+
+The ECO's repair after RSZ-0074 (commit 1c3a7d8)
+-------------------------------------------------
+
+The retry on Steiner trees failed because ``repair_timing`` sets its
+parasitics source to the detailed routes whenever every net has a wire
+(``design_is_routed``), which the body of the command shows. In the
+partition's first round the repair had already added cells when it hit the
+error, so the design read as unrouted and the retry went on. In the top's
+second round the error came before any change, the design read as routed,
+and the retry stopped on the same net. The retry now removes the named
+net's wire when every net is routed and lists the net among those routed
+again. The fallback of ``eco_route.sh`` runs only when the first detailed
+route stops: that route now writes ``6_4_eco_routed.odb``, and a stop after
+it ends the stage.
+
+Scratch sessions on the routed top of the first release run (scripts in
+``/var/cache``, not in the tree), 4 threads, the repair of the second round
+(``-setup_margin 5 -max_passes 2 -skip_buffer_removal``) on the routed
+extraction:
+
+* With the repair as it stands, RSZ-0074 came at ``u_index/_0036_`` after
+  the first attempt had changed cells, so the retry ran with no wire
+  removed and reached +5.4 ps at its estimate.
+* With the first call made to stop on that RSZ-0074 before any change, as
+  in the release run, the retry removed the wire of ``u_index/_0036_``,
+  the design read as unrouted, and the repair went from -33.3 to +5.4 ps.
+
+A stub session in place of OpenROAD checked ``eco_route.sh``: a failure
+after ``6_4_eco_routed.odb`` is written ends the stage with exit status 1
+and no second session, and a failure before it starts the fallback.
