@@ -830,8 +830,12 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        flat setup and hold unchanged; part of that gain is the route's
        variation. The top's sign-off of skew-1 passed every design check
        (hold +4.2 ps, skew 35.3 ps), and failed only ``levels`` and
-       ``record``, which need the partition's run in the same folder. The
-       change has had no clean build
+       ``record``, which need the partition's run in the same folder. In
+       its first whole build, the second release run of 1.3 (commit
+       530a969, with the repairs of T1 to T4 at the top), the flat skew
+       at SS read 44.3 ps (insertion 343.8 ps) at the routed stage and
+       50.2 ps at the clock-tree stage, above both earlier releases; the
+       cause has not been looked into
    * - G7
      - In the first release run of 1.3 the top's ECO hit RSZ-0074 in its
        second round, and the fallback that routes every signal net again
@@ -849,12 +853,13 @@ runs of 1.2 (*Release runs of 1.2*, *Rule drops at global route* and
        repair's nets. The fallback now runs only when the first detailed
        route stops. A stop after that route, which writes
        ``6_4_eco_routed.odb``, ends the stage.
-     - fixed for the case seen, tested on scratch sessions only (see the
-       first release run of 1.3 in its run record): on that run's routed
-       top, a forced RSZ-0074 before any change took the new path, and
-       the repair then went on from -33.3 to +5.4 ps at its estimate. A
-       stub of the session checked that a stop after the first route
-       ends the stage. Not mended: when the fallback does run, it still
+     - fixed for the case seen. In scratch sessions on the first release
+       run's routed top, a forced RSZ-0074 before any change took the new
+       path, and the repair then went on from -33.3 to +5.4 ps at its
+       estimate. A stub of the session checked that a stop after the
+       first route ends the stage. In the second release run of 1.3 the
+       top's second round stopped on the same net, took the new path and
+       went on (18 cells, 35 nets routed again, no router violation). Not mended: when the fallback does run, it still
        routes the rule nets again, and the clock-rule check then stops
        the build if the router drops the rule
 
