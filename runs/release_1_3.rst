@@ -153,3 +153,108 @@ extraction:
 A stub session in place of OpenROAD checked ``eco_route.sh``: a failure
 after ``6_4_eco_routed.odb`` is written ends the stage with exit status 1
 and no second session, and a failure before it starts the fallback.
+
+Second release run
+------------------
+
+The second run builds commit 1c3a7d8 (the ECO fixes above) and signs off
+commit 530a969, which adds one constraint of the top's scan shift mode.
+Its folders were put together from three clones of the repository, each
+at 8 OpenROAD threads, and the steps below say which folder made which
+result.
+
+* Partition, clone of 1c3a7d8 from 00:45 UTC on 25 December 2026: its
+  stages up to routing are the first run's (their inputs are unchanged,
+  and the stamps, which are content hashes, took them). ``make signoff``
+  ran the ECO, final, GDS and timing-view stages again, since the ECO
+  script changed. The ECO took the same path as before (the retry after
+  RSZ-0074 at ``u_arbiter/net7426`` ran with the design already
+  unrouted), and every file that these stages wrote has the same sha256
+  as the first run's, except that the SPEF and GDS files carry the time
+  they were written. The GDS records are equal apart from the dates of
+  BGNLIB and BGNSTR.
+* Top, second clone of 1c3a7d8 (``make top-gds``, 00:46 to 03:48): the
+  top does not wait for the partition's stages in its own make, so its
+  partition stamps were renamed to the new hashes over the first run's
+  partition files. The rerun in the first clone then showed those files
+  unchanged (above), and the top's floorplan, power grid and scan stages
+  built in the first clone on its own partition had the same sha256 as
+  the second clone's. The top's folder was copied into the first clone,
+  its GDS stage run again there on that clone's partition GDS, and
+  ``make signoff`` run again (03:48).
+* The top's sign-off then failed one check, ``slack``: in scan shift,
+  ``rst_n`` to ``db_ready`` missed by 3.05 ns at SS (2.97 ns at TT, 2.93
+  ns at FF). Since fault 4's repair ANDs ``db_ready`` with ``rst_n``,
+  async.sdc's bound of 1.25 ns from ``rst_n`` applies to an output, and
+  scan shift takes 40% of its 10 ns clock as the output budget, which
+  left -2.75 ns of required time. Commit 530a969 bounds that path in
+  scan shift by one shift cycle (the same rule at the mode's clock; the
+  tester holds ``rst_n`` steady in shift). The run was stopped there.
+* Sign-off, clone of 530a969 from 04:46: the layout flow reads
+  ``flow.sdc`` and the files it sources, not ``shift.sdc``, so the layout
+  of 1c3a7d8 is the layout of 530a969. The stage hashes of the top cover
+  every file in ``constraints/srq_top`` and so differ; the top's stamps
+  of the clone of 1c3a7d8 were renamed to 530a969's hashes, the hand-off
+  constraints of shift mode were removed so that they are written again,
+  and ``SIGNOFF_JOBS=6 make signoff`` ran with no layout stage to do.
+
+========================  =====================  =====================
+Stage (setup / hold, ps)  srq_pf                 srq_top
+========================  =====================  =====================
+Clock tree                +2.9 / +7.7            +0.8 / +1.8
+Global route              -15.5 (-135.4) / +8.6  -10.7 (-48.6) / +4.5
+Routed, ECO input         -43.0 (-456.2) / +4.1  -33.3 (-433.7) / -6.1
+ECO, first round                                 +0.9 / +3.1
+Final                     +9.6 / +7.5            +13.3 / +5.0
+========================  =====================  =====================
+
+Every stage figure of both levels up to the top's ECO input equals the
+first run's. The top's ECO repaired 103 cells in its first round (one
+clock leaf split, 228 nets given new global routes, no router violation
+left). In its second round the setup repair stopped on RSZ-0074 at
+``u_index/_0036_`` before any change, as in the first run; the retry
+removed that net's wire and went from +0.9 to +13.3 ps at its estimate
+with two buffers, hold repair added 16 buffers (+3.1 to +5.0 ps at FF),
+and 35 nets were routed again with no router violation. The stage took
+89 minutes. The global route and its incremental route after repair kept
+the wide rule on all rule nets at both levels (25 and 69 nets).
+
+``signoff run signoff/srq_pf.toml -j 6 --record`` read SIGNOFF PASS (28
+passed; setup +9.6 ps, hold +7.5 ps, 26.1 mW), the same figures as the
+first run. ``signoff run signoff/srq_top.toml -j 6 --record`` read
+SIGNOFF PASS (29 passed) in 50 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS srq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup +13.3 ps (func and mbist at SS), hold +5.0 ps (FF), 33.5 mW
+   scan shift at SS: setup +245.1 ps
+   clock: latency 321.8 ps, skew 44.3 ps at SS, slew 35.8 ps at TT, port skew 15.8 ps
+   drop: VSS 0.538 % at u_context/clock_ram10109, VDD 0.281 %, VDD_PF 0.321 %
+   mutants 30 of 30, control 17 of 20
+
+Its ``record`` wrote the top's figures to ``runs/signoff.csv``; against
+release 1.2 the top has 13 timing exceptions instead of 12 (the new
+scan-shift bound) and 42,404 synthesized cells instead of 42,559.
+
+The project's checks (``make signoff``'s steps after the sign-offs, 06:03
+to 07:03):
+
+.. code-block:: text
+
+   check-flat-clock at the clock-tree stage: clk SS insertion 346.7, skew 50.2 ps
+   check-floorplan, check-scan, check-reset, check-power-down, check-bist: pass
+   check-flat-timing: setup +9.6 ps (slow), hold +5.0 ps (fast) in every mode; L3 11.5 ps after L2 at SS; queue to RAM +22.4 ps
+   check-flat-clock: clk SS insertion 343.8, skew 44.3 ps; TT 271.6 and 40.3 ps; FF 233.0 and 38.0 ps
+   check-area: flat utilization 53.1%, SLVT 22.8% of 79073 cells
+   check-clock-rule: 25 and 69 rule nets routed on M6 and M7 at their rule
+   check-ram-power: pass
+   check-ir-sum: worst rail VDD_PF at 1.069% of 0.7 V at 1.25 times the peak workload, limit 3%
+   ir-maps, handoff-readback (28 views in 16 sessions), layout-picture: pass
+   20 passed, 0 failed
+
+Flat over both levels, the clock insertion at SS is 343.8 ps and the skew
+44.3 ps (routed), 346.7 and 50.2 ps at the clock-tree stage, above release
+1.2's 39.8 ps and release 1.1's 36.9 ps (design review, case G6). The
+top's VSS drop fell from 1.524% in release 1.2 to 0.538%; the cause has
+not been looked into.

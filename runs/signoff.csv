@@ -25,16 +25,16 @@ srq_top,bench_peak_end_ns,33011.9
 srq_top,bench_peak_start_ns,28012.9
 srq_top,bench_refill_wqe_per_cycle,2
 srq_top,bench_spread_wqe_per_cycle,2.695
-srq_top,cell_area_um2,6012.86
+srq_top,cell_area_um2,6053.15
 srq_top,core_area_um2,44603.3
 srq_top,die_area_um2,45070.1
-srq_top,excepted_endpoints,9958
-srq_top,exceptions,12
-srq_top,hold_slack_ns,0.005016
-srq_top,max_delays_ns,1.25
+srq_top,excepted_endpoints,9991
+srq_top,exceptions,13
+srq_top,hold_slack_ns,0.005004
+srq_top,max_delays_ns,11.25
 srq_top,period_ns,1.25
-srq_top,power_mw,33.2544
-srq_top,setup_slack_ns,0.012259
-srq_top,synth_cells,42559
-srq_top,timed_endpoints,40051
-srq_top,wire_length_um,357254
+srq_top,power_mw,33.4618
+srq_top,setup_slack_ns,0.013334
+srq_top,synth_cells,42404
+srq_top,timed_endpoints,40104
+srq_top,wire_length_um,363525

@@ -183,3 +183,8 @@ release 1.3 run 1 d9a3dd7,srq_pf,final,9.6,0.0,9.6,7.5,,0,,,release_1_3.rst
 release 1.3 run 1 d9a3dd7,srq_top,cts,0.8,0.0,0.8,1.8,,,45327,5992.3,release_1_3.rst
 release 1.3 run 1 d9a3dd7,srq_top,grt,-10.7,-48.6,-10.7,4.5,,,45749,6048.8,release_1_3.rst
 release 1.3 run 1 d9a3dd7,srq_top,route,-33.3,-433.7,-33.3,-6.1,,0,45749,6048.8,release_1_3.rst
+release 1.3 run 2 530a969,srq_pf,final,9.6,0.0,9.6,7.5,,0,,,release_1_3.rst
+release 1.3 run 2 530a969,srq_top,cts,0.8,0.0,0.8,1.8,,,45327,5992.3,release_1_3.rst
+release 1.3 run 2 530a969,srq_top,grt,-10.7,-48.6,-10.7,4.5,,,45749,6048.8,release_1_3.rst
+release 1.3 run 2 530a969,srq_top,route,-33.3,-433.7,-33.3,-6.1,,0,45749,6048.8,release_1_3.rst
+release 1.3 run 2 530a969,srq_top,final,13.3,0.0,13.3,5.0,,0,,,release_1_3.rst
