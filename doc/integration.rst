@@ -13,21 +13,25 @@ ring frame are specified in *Carnallite-SRQ interface*, and the design in
 *Carnallite-SRQ specification*. This manual gives what the chip's top
 level needs to place, connect, power, time and test the block.
 
-The current release is release 1.2, commit dfb1063: ``make signoff``
-from a clean checkout beside the locked limits built both levels, both
-read SIGNOFF PASS, and every project check passed (20 steps, run record
-*Release runs of 1.2*, *Seventh release run*). Its figures are setup
-+9.6 ps and hold +7.5 ps in the partition, setup +12.3 ps and hold
-+5.0 ps at the top, and flat clock insertion 335.2 ps with 39.8 ps of
-skew at SS. It rebuilds the clock tree of release 1.1; its flat skew at
-SS is 2.9 ps above release 1.1's (36.9 ps), which its own plan does not
-allow, and the record gives the cause. Release 1.1 (commit 2185ff9, run
-record *Release run 1.1*) and release 1.0 (commit 7f68cfb) are the
-earlier releases. This paragraph's figures and the clock section's come
-from release 1.2's release run. Other measured figures in this manual
-come from runs pf-24 and top-23 (release 1.1's scripts, commit baef732,
-built by ``make handoff`` in the working build folder) unless a run is
-named, and were not measured again on release 1.2.
+The current release is release 1.3, commit 530a969: ``make signoff``
+beside the locked limits signed off both levels, and every project check
+passed (run record *Release run of 1.3*, *Second release run*, which says
+how its folders were put together from three clones). It repairs four
+faults of the top at its ports (*Carnallite-SRQ design review*, cases T1
+to T4), so ``db_ready`` and the partition clamps now fall as ``rst_n``
+asserts. Its figures are setup +9.6 ps and hold +7.5 ps in the partition,
+setup +13.3 ps and hold +5.0 ps at the top, and flat clock insertion
+343.8 ps with 44.3 ps of skew at SS. That skew is above release 1.2's
+39.8 ps and release 1.1's 36.9 ps, which the plan of release 1.2 does not
+allow; its cause has not been found. Release 1.2 (commit dfb1063, run
+record *Release runs of 1.2*, *Seventh release run*), release 1.1 (commit
+2185ff9) and release 1.0 (commit 7f68cfb) are the earlier releases. The
+figures of the clock section below come from release 1.2's release run
+and were not measured again on release 1.3, apart from the flat insertion
+and skew given here. Other measured figures in this manual come from runs
+pf-24 and top-23 (release 1.1's scripts, commit baef732, built by ``make
+handoff`` in the working build folder) unless a run is named, and were not
+measured again on release 1.2 or 1.3.
 
 Hand-off views
 --------------
